@@ -1,0 +1,380 @@
+=======================================
+Malkoha-PDA specification and floorplan
+=======================================
+
+Malkoha-PDA finds fluorescent pulses in zero-mode-waveguide wells with a
+hidden semi-Markov model (HSMM). One block serves one flow cell of 25 million
+wells at 100 frames per second. It is built from sixteen identical hardened
+tiles (``pda_tile``, instances ``u_tile_0`` to ``u_tile_15``) under a top
+level (``pda_top``) that holds the chunk dispatcher, eight back-pointer SRAMs,
+eight traceback engines, the output merge and the APB registers. The process
+is ASAP7 and the core clock ``clk`` runs at 1.0 GHz at SS, 0.63 V, 100 C.
+
+The ports, stream formats, registers and reset behaviour are in the interface
+specification (doc/interface.rst). This document gives the decoding, the
+micro-architecture, the sizes and the floorplan.
+
+Data flow
+=========
+
+The chunk buffer sends baseline-corrected samples in chunks of 128 frames that
+overlap by 16 frames. A chunk group is one chunk of 32 wells, two wells for
+each tile. It arrives on ``s_axis_`` as 1024 beats, frame-major: beat
+``8 t + r`` carries frame ``t`` of the four wells of tile row ``r``.
+
+The dispatcher sends each beat over the sample bus to its tile row. Each tile
+decodes its two wells frame by frame and sends one 32-bit back-pointer record
+per well-frame south to its row's packer, which writes the four records of a
+frame into one 128-bit SRAM word. When a group has landed, the row's traceback
+engine walks the records back from frame 127 and emits the pulse segments.
+The output merge sends them on ``m_axis_`` and closes each group with one
+end-of-group beat.
+
+Frame schedule and throughput
+-----------------------------
+
+A tile runs a fixed ten-cycle frame period. Cycles 0 to 4 evaluate well A
+(tile well 0) and cycles 5 to 9 well B (tile well 1). Of a well's five
+cycles, the first evaluates the gap state and the next four evaluate the pulse
+state for bases 0 to 3.
+
+So a tile completes a well-frame every five cycles, and sixteen tiles complete
+3.2 G well-frames/s. Of the 128 frames of a chunk, 112 are new, so the block
+takes 3.2 x 112 / 128 = 2.8 G new well-frames/s, or 2800 per microsecond.
+A group takes 1280 cycles, and the input link carries 1024 of them (80%).
+This rate holds only while groups follow each other with no idle cycle.
+
+Decoding
+========
+
+Samples and emission
+--------------------
+
+A frame of a well holds two channels ``x0`` and ``x1``, each a signed 12-bit
+two's complement number (-2048 to 2047). The model has five states ``k``:
+the gap (``k = 0``) and the pulse of base ``b`` (``k = b + 1``, ``b`` 0 to 3).
+Each state has a mean per channel (``m_k0``, ``m_k1``, signed 12-bit) and a
+scale ``scale_k`` (unsigned 8-bit). The emission cost of a frame in state
+``k`` is
+
+.. code-block:: text
+
+   dist   = (x0 - m_k0)^2 + (x1 - m_k1)^2            exact, at most 2 x 4095^2
+   e_k    = min(255, (scale_k * dist) >> 12)          unsigned 8-bit
+
+The shift of 12 is fixed. All costs are positive numbers that are subtracted
+from scores, so a better path has the larger score.
+
+Prefix sums
+-----------
+
+For each well and state the prefix-sum unit keeps a 12-bit wrapping sum of
+emission costs, and one 17-bit wrapping signal sum:
+
+.. code-block:: text
+
+   C_k[t] = (C_k[t-1] + e_k[t]) mod 4096
+   S[t]   = (S[t-1] + x0[t] + x1[t]) mod 2^17
+
+Frame numbers ``t`` are local to the chunk (0 to 127). The boundary before
+frame 0 is ``t = -1``, with ``C_k[-1] = 0`` and ``S[-1] = 0``. A segment of
+``d`` frames that ends at frame ``t`` covers frames ``t-d+1`` to ``t`` and
+costs ``(C_k[t] - C_k[t-d]) mod 4096``. That is exact, because a segment has
+at most 16 frames and costs at most 16 x 255 = 4080. Its signal sum is
+``(S[t] - S[t-d]) mod 2^17`` read as signed 17-bit, which is exact because
+16 x 2 x 2048 = 65536.
+
+Tables
+------
+
+All table entries are unsigned 8-bit costs.
+
+========================  ==========================================
+table                     meaning
+========================  ==========================================
+``gapdur(d)``             a gap segment of ``d`` frames, d = 1 to 16
+``width_b(d)``            a pulse of base ``b`` and ``d`` frames
+``trans_gg``              gap followed by gap
+``trans_pg``              pulse followed by gap
+``trans_gp(b)``           gap followed by a pulse of base ``b``
+========================  ==========================================
+
+Entries for ``d > D`` are stored but never used.
+
+Recurrence
+----------
+
+The longest segment is ``D`` frames. ``D`` is a parameter of the RTL, 10 to
+16, chosen after the first synthesis (see Sizes). For each frame ``t`` of a
+well, with ``d`` from 1 to ``min(D, t+1)``:
+
+.. code-block:: text
+
+   G[t]   = max over d of  Q[t-d] - gapdur(d) - (C_0[t] - C_0[t-d])
+   P_b[t] = max over d of  G[t-d] - width_b(d) - (C_b+1[t] - C_b+1[t-d]) - trans_gp(b)
+   P[t]   = max over b of  P_b[t]
+   Q[t]   = max( P[t] - trans_pg, G[t] - trans_gg )
+
+with ``G[-1] = Q[-1] = 0``. ``G`` is the best score of a path whose last
+segment is a gap ending at ``t``, ``P`` the same for a pulse, and ``Q`` the
+best score of a path that a gap may follow. A gap may follow a gap, so a long
+gap is a chain of gap segments, and a well with no pulse decodes as gap only.
+A pulse cannot follow a pulse, so a pulse longer than ``D`` frames is reported
+as more than one segment with gap segments between them, or is cut. Pulses
+in this application are shorter than ``D`` frames.
+
+Renormalized scores
+-------------------
+
+Scores are stored relative to a running normalizer ``N``, a 14-bit wrapping
+number that starts at 0 at boundary -1 and never rises. The register file
+entry of boundary ``u`` holds ``Gs[u]``, ``Qs[u]`` (signed 12-bit) and
+``N[u]``, where the true scores are ``G[u] = Gs[u] + N[u]`` and alike for
+``Q``.
+
+At frame ``t`` every candidate is formed relative to ``N[t-1]``:
+
+.. code-block:: text
+
+   off(d)   = (N[t-d] - N[t-1]) mod 2^14                  0 to 765 x 15
+   lane_G   = Qs[t-d] + off(d) - gapdur(d) - ((C_0[t] - C_0[t-d]) mod 4096)
+   lane_Pb  = Gs[t-d] + off(d) - width_b(d) - ((C_b+1[t] - C_b+1[t-d]) mod 4096)
+
+A lane computes its value in signed 15 bits, which cannot wrap (13522 at most,
+-6383 at least). For each evaluation the argmax picks the best lane; ties go
+to the shorter ``d``. Then:
+
+.. code-block:: text
+
+   Gr     = sat12( max lane_G )
+   Pbr    = sat12( max lane_Pb - trans_gp(b) )
+   Pr     = max over b of Pbr                   ties to the lower base
+   B      = max( Gr, Pr )
+   n      = clip( B, -765, 0 )
+   Qr     = max( Pr - trans_pg, Gr - trans_gg )  ties to the gap
+   N[t]   = (N[t-1] + n) mod 2^14
+   Gs[t]  = sat12( Gr - n )
+   Qs[t]  = sat12( Qr - n )
+
+``sat12`` saturates to -2048 to 2047. A frame's best path falls at most
+3 x 255 = 765 (emission, duration and transition), so clipping ``n`` at -765
+keeps the best stored score near 0 for any input. ``n`` never exceeds 0, so
+``off(d)`` is never negative and fits 14 bits over the 15 boundaries that a
+lane can reach.
+
+Records
+-------
+
+Each well-frame gives one 32-bit back-pointer record:
+
+=========  ======  ==========================================================
+bits       name    meaning
+=========  ======  ==========================================================
+16:0       ssum    signal sum of the best pulse ending at ``t``, signed 17-bit
+18:17      pbase   base of the best pulse ending at ``t`` (lowest on a tie)
+22:19      pwid    width minus 1 of that pulse (its argmax ``d`` minus 1)
+26:23      gdur    duration minus 1 of the best gap segment ending at ``t``
+27         qgap    1 if ``Q[t]`` came from ``G[t]`` (ties to the gap)
+28         fpulse  1 if ``Pr > Gr`` (the better final state is the pulse)
+31:29      --      0
+=========  ======  ==========================================================
+
+Traceback
+---------
+
+A traceback engine starts at frame 127 in the state given by ``fpulse`` of
+that frame's record. From a pulse state at ``t`` it emits the pulse
+``(start t - pwid, width pwid + 1, pbase, ssum)`` and moves to the gap state
+at ``t - pwid - 1``. From a gap state at ``t`` it moves to ``u = t - gdur - 1``
+and there to the gap state if ``qgap`` of frame ``u`` is 1, else to the pulse
+state. The walk ends when it reaches boundary -1. Each step reads one record.
+
+Every decoded pulse is emitted. Each segment beat carries two flags that let
+the consumer join consecutive groups of one acquisition:
+
+* ``owned``: the start lies in the group's window ``W`` to ``W + 111`` with
+  ``W = 17 - D``. For the first group of an acquisition the window starts at
+  frame 0, and for the last it ends at frame 127. Windows of consecutive groups
+  join exactly, and an owned pulse ends by frame 127, so it is never cut.
+* ``seam``: the segment touches a 16-frame overlap with a neighbouring group
+  (frames 0 to 15 unless the group is the first of its acquisition, or frames
+  112 to 127 unless it is the last).
+
+Two decodes of the same frames can disagree near a seam, because each chunk
+sees a different context. So the consumer keeps one of each overlapping pair.
+For a well, let A be the seam segments of group ``n`` that touch its upper
+overlap and B those of group ``n+1`` that touch its lower overlap. A segment
+of B is kept if it is owned, or if it overlaps a segment of A that is not
+owned. A segment of A is kept if it is owned and overlaps no kept segment of
+B. Every segment without the seam flag is kept if owned. The reference model
+implements this rule (``join_groups``), and the tests check it on pulses
+across the seam at every width from 1 to ``D``.
+
+For example, with ``D = 12`` (``W = 5``) a pulse at global frames 117 to 128
+of group ``n``: group ``n`` sees only 117 to 127 and may decode a start of 116,
+which it owns, while group ``n+1`` decodes local start 5 (frame 117), which it
+owns too. Both carry the seam flag and overlap, so the consumer keeps the one
+from group ``n+1``.
+
+Tile micro-architecture
+=======================
+
+================  ============================================================
+unit              function
+================  ============================================================
+input FIFO        four frame pairs; a pop returns a credit on ``smp_taken``
+emission          one state per cycle, one well-frame ahead of the lanes
+prefix sum        per well, five 12-bit cost sums and the 17-bit signal sum
+register file     per well, ``D`` entries of 115 bits, written once per frame
+lanes             ``D`` max-plus lanes, lane ``j`` wired to entry ``j``
+argmax            ``D``-input max tree, ties to the shorter ``d``
+best-base select  running max over the four base evaluations
+renormalize       forms ``n``, ``N``, ``Gs``, ``Qs``, and writes the entry
+record builder    one 32-bit record per well-frame on ``rec_``
+table registers   written from ``cfg_``
+================  ============================================================
+
+Register file and lanes
+-----------------------
+
+Each entry holds the five 12-bit cost sums, ``Gs``, ``Qs`` (12 bits each), the
+14-bit ``N`` and the 17-bit ``S``, which is 115 bits. Each well has ``D``
+entries used as a ring. With ``wp`` the next entry to write, lane ``j`` holds
+boundary ``t - d_j`` with ``d_j = ((wp - 1 - j) mod D) + 1``, so the lanes need
+no read crossbar, only a 2:1 well select. The duration score of a lane is
+looked up by ``d_j``. Lanes with ``d_j > t + 1`` reach back past the chunk
+start and are masked. Boundary -1 is an entry with all fields 0, written when
+the first frame of a chunk enters.
+
+Each entry row has its own clock gate, enabled in the cycle of its write, so
+the file costs no clock power in the other nine cycles of the period. The
+register file is storage and read muxing only. It must stay under 45% of the
+tile's cell area (the project's script reports it per tile) and close with no
+timing exceptions.
+
+Recurrence latency
+------------------
+
+The gap evaluation of frame ``t+1`` needs ``Q[t]``, which is formed only after
+the last base evaluation of frame ``t``. That evaluation reads at cycle 4 of
+the period and the next gap evaluation of the same well reads at cycle 10, so
+the path from the read through the lanes, the argmax, the best-base select,
+the renormalization and the write-back has six cycles:
+
+=====  ==================================================
+cycle  stage
+=====  ==================================================
+4      entry read, lane sums
+5      lane sums registered, argmax first levels
+6      argmax
+7      argmax last level, saturation, trans_gp
+8      best-base select, ``B``, ``Q``
+9      ``n``, ``N``, ``Gs``, ``Qs``, entry write
+=====  ==================================================
+
+Frame ``t``'s ``G`` is needed first by the pulse evaluation at cycle 11.
+
+Top level
+=========
+
+================  ============================================================
+unit              function
+================  ============================================================
+dispatcher        checks framing, routes beat ``8t + r`` to row ``r``, keeps a
+                  credit counter and a buffer-free flag per row, and drives a
+                  registered ``s_axis_tready``
+sample bus        96 data bits, eight row strobes and a first-frame flag, north
+                  in the central channel, registered every two tile rows
+record path       each tile's ``rec_`` bus south, registered every two rows
+packers           one per tile row: gather the four records of a frame and
+                  write them as one word at ``buffer x 128 + frame``
+SRAMs             one ``fakeram_256x128`` per tile row behind the wrapper
+                  ``pda_sram_256x128``; the two buffers alternate by group
+traceback         one engine per SRAM, its four wells interleaved so that one
+                  read issues per cycle
+output merge      a segment queue per engine and a round-robin merge into
+                  ``m_axis_``, one end-of-group beat per group
+APB               ``pclk`` slave, a four-phase request and acknowledge
+                  handshake into ``clk`` with the data held, registers and
+                  counters, and the ``cfg_`` broadcast to the tiles
+================  ============================================================
+
+SRAM port use per 1280-cycle group is 128 writes and at most 512 traceback
+reads, and a write wins over a read in the same cycle. Traceback of a group
+starts after its last frame is written, about 60 cycles into the next group.
+The output link carries one segment a cycle, and a group may have as many
+segments as the link carries in 1280 cycles, so the rate holds up to about a
+pulse every 3.5 frames of a well. Beyond that, or with ``m_axis_tready`` low,
+the traceback stalls, then the dispatcher holds a row's first frame of the
+next group until the row's buffer is free, then ``s_axis_tready`` falls. No
+segment is lost.
+
+Sizes
+=====
+
+The cell counts, the choice of ``D`` and the register-file share are taken
+from the first synthesis and given in the run records (runs/). Until then the
+planning figures are 26,000 cells for a tile and 15,000 for the top's own
+logic.
+
+Floorplan
+=========
+
+The tiles stand in two columns of eight. A strip under a four-column array
+would be about 63 um tall at 52%, too short for the 84 um SRAMs, while under a
+two-column array it is about 122 um.
+
+================  ============================================================
+item              plan
+================  ============================================================
+tile              outline 1.2 times as wide as tall, from 54% utilization of
+                  the cell area after the scan swap
+tile pins         on the vertical edge that faces the central channel; the
+                  clock pin at mid-height. East-column tiles are mirrored (MY)
+array             2 x 8 tiles, 10 um central channel, 10 um channels between
+                  rows and at the west, east and north margins
+south strip       full width, height = (top cell area + 8 x 1,404.48 um2) /
+                  (0.52 x width)
+SRAMs             one row of eight in the strip, unrotated, in four facing
+                  pairs (R0 and MY) with a 15 um logic channel in each pair
+strip south band  port registers, dispatcher and output merge under the
+                  stream pins, APB logic at the west end
+pins              streams on the south edge in the chunk buffer's order; APB,
+                  clocks, resets and scan on the west edge
+layers            tile signals M1 to M6; top signals M1 to M7; M8 and M9 power
+================  ============================================================
+
+Tile row 0 is the southern row. Tile ``u_tile_t`` sits in row ``t / 2`` and
+column ``t mod 2`` (0 west, 1 east).
+
+Clocking
+========
+
+``clk`` (1.0 GHz) clocks every tile and the top's core logic. ``pclk``
+(100 MHz) clocks only the APB slave and is asynchronous to ``clk``. The two
+domains meet only in the APB handshake (held data, two-stage synchronizers on
+request and acknowledge) and in the reset views. The ``clk`` pin sits on the
+west edge at the channel between tile rows 3 and 4. A trunk runs east to the
+central channel and a spine runs north and south from there, with a tap at
+each tile clock pin and a branch into the strip. The top's flip-flops are
+balanced to the tiles' insertion delay.
+
+Power
+=====
+
+Tiles have followpins on M1 and M2 and straps on M5 and M6, with supply pins
+on M6. The top adds M7 straps over the tiles and an M8 and M9 mesh, and straps
+the SRAMs' M4 supply pins from M5. Power enters from bumps at a 50 um pitch for
+each rail, each a 16 um pad modelled as source points on the M9 straps under
+it. The static drop limit of 3% is split as 0.8% inside a tile and 2.2% at the
+top, counting 3 mW for each SRAM.
+
+Test
+====
+
+Scan is full. Flip-flops map to DFFHQN and are swapped to SDFH by the flow
+(SDFH has QN only, so chains invert). Chains are stitched by placement, hold
+one clock domain each, at most about 4,000 flip-flops, and never end on a
+synchronizer's first stage. A tile has two chains. Clock gates are ICG cells
+with SE on ``scan_en``. The ``shift`` mode runs both clocks at 100 MHz with
+``scan_en`` at 1.
