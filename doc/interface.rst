@@ -72,6 +72,9 @@ bits of tuser    name        meaning
 ===============  ==========  ==================================================
 
 ``acq_first``, ``acq_last`` and ``tag`` are read on the start beat only.
+A start beat is beat 0 of a new group even when ``tlast`` is 1. The ``tlast``
+check then applies to it, so such a beat starts a group that ends in error at
+once.
 
 Framing
 -------
@@ -149,7 +152,8 @@ the groups arrived, unless a core reset intervenes.
 The window of a group is frames ``W`` to ``W + 111``, from frame 0 for a group
 with ``acq_first`` and to frame 127 for a group with ``acq_last``. ``seam`` is
 1 when the segment touches frames 0 to 15 (unless ``acq_first``) or 112 to 127
-(unless ``acq_last``). How the consumer joins groups with these flags is given
+(unless ``acq_last``). A segment touches an overlap when at least one of its
+frames lies in it. How the consumer joins groups with these flags is given
 in the specification (Traceback).
 
 The output holds its rate up to about one pulse per 3.5 frames of every well
@@ -282,6 +286,8 @@ port               dir   width  function
 ``scan_out``       out   2
 =================  ====  =====  ==============================================
 
-The sender keeps at most four frame pairs outstanding (credits). A tile never
+The sender keeps at most four frame pairs outstanding (credits). It marks
+frame 0 of every group with ``smp_first`` and sends at most 128 frame pairs per
+group. A tile never
 stalls its ``rec_`` output; the top guarantees room by holding frames back at
 the dispatcher.

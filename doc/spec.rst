@@ -158,7 +158,9 @@ to the shorter ``d``. Then:
 
 ``sat12`` saturates to -2048 to 2047. A frame's best path falls at most
 3 x 255 = 765 (emission, duration and transition), so clipping ``n`` at -765
-keeps the best stored score near 0 for any input. ``n`` never exceeds 0, so
+keeps the best stored score near 0 for any input. In fact ``B`` is never below
+-765, because the ``d = 1`` gap lane is always available, so the lower clip of
+``n`` and the lower limit of ``sat12`` are guards that no input reaches. ``n`` never exceeds 0, so
 ``off(d)`` is never negative and fits 14 bits over the 15 boundaries that a
 lane can reach.
 
@@ -206,7 +208,8 @@ For a well, let A be the seam segments of group ``n`` that touch its upper
 overlap and B those of group ``n+1`` that touch its lower overlap. A segment
 of B is kept if it is owned, or if it overlaps a segment of A that is not
 owned. A segment of A is kept if it is owned and overlaps no kept segment of
-B. Every segment without the seam flag is kept if owned. The reference model
+B. Every segment without the seam flag is kept if owned. Where a seam has no
+partner group in the run being joined, a seam segment is kept if it is owned. The reference model
 implements this rule (``join_groups``), and the tests check it on pulses
 across the seam at every width from 1 to ``D``.
 
