@@ -1,0 +1,30 @@
+include = "signoff/pda_tile.limits.toml"
+design = "designs/pda_tile.json"
+
+[files]
+synth = "build/pda_tile/synth/pda_tile.v"
+odb = "build/pda_tile/final/pda_tile.odb"
+gds = "build/pda_tile/final/pda_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pda_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pda_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flip-flops for scan flip-flops and stitches the chains by placement"
+
+# Tile port budgets, derived from the top's channel registers (Tile port timing budgets).
+[[timing.port]]
+name = ["*"]
+input_ns = [0.02, 0.15]
+output_ns = [-0.04, 0.12]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+against = "mean"
