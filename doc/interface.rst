@@ -74,7 +74,10 @@ bits of tuser    name        meaning
 ``acq_first``, ``acq_last`` and ``tag`` are read on the start beat only.
 A start beat is beat 0 of a new group even when ``tlast`` is 1. The ``tlast``
 check then applies to it, so such a beat starts a group that ends in error at
-once.
+once. It counts in ``GROUPS`` and ``FRAMING_ERRORS`` and gives an end-of-group
+beat with the error bit. A start beat inside a group begins the new group even
+while ``enable`` is 0, so ``s_axis_tready`` falls only after the last group in
+progress ends.
 
 Framing
 -------
@@ -185,7 +188,9 @@ address  name              type  content
 =======  ================  ====  ==============================================
 
 Counters are 32 bits and stop at their largest value. ``idle`` is 1 when no
-group is in progress and every started group has sent its end-of-group beat.
+group is in progress, no accepted beat waits in the dispatcher, and the
+end-of-group beat of every started group has been transferred on ``m_axis_``.
+PRDATA is 0 for a write and for any access that ends with PSLVERR.
 
 Tables, at ``0x400 + 4a`` for table address ``a``:
 
@@ -224,7 +229,8 @@ core reset arrives while an access waits for the core      PSLVERR; a write may 
                                                            taken effect
 =========================================================  ==================================
 
-Table reads return the value last written. Two APB accesses never overlap,
+Table reads return the value last written, in the entry's width (12 bits for
+means, 8 bits for the others). Two APB accesses never overlap,
 because the APB protocol has one transfer at a time.
 
 Resets
@@ -286,7 +292,10 @@ port               dir   width  function
 ``scan_out``       out   2
 =================  ====  =====  ==============================================
 
-The sender keeps at most four frame pairs outstanding (credits). It marks
+The two tiles of a row receive each frame pair in the same cycle and answer
+in lockstep: their ``smp_taken`` pulses and their records of a frame come out
+in the same cycles. The sender keeps at most four frame pairs outstanding
+(credits). It marks
 frame 0 of every group with ``smp_first`` and sends at most 128 frame pairs per
 group. A tile never
 stalls its ``rec_`` output; the top guarantees room by holding frames back at

@@ -284,7 +284,8 @@ Top level
 unit              function
 ================  ============================================================
 dispatcher        checks framing, routes beat ``8t + r`` to row ``r``, keeps a
-                  credit counter and a buffer-free flag per row, and drives a
+                  credit counter and a buffer-free flag per row and a
+                  descriptor for each of the last four groups, and drives a
                   registered ``s_axis_tready``
 sample bus        96 data bits, eight row strobes and a first-frame flag, north
                   in the central channel, registered every two tile rows
@@ -301,6 +302,16 @@ APB               ``pclk`` slave, a four-phase request and acknowledge
                   handshake into ``clk`` with the data held, registers and
                   counters, and the ``cfg_`` broadcast to the tiles
 ================  ============================================================
+
+Every unit takes the groups in arrival order and counts them. The dispatcher
+holds a group's start until one of four descriptor slots is free. The
+descriptor holds the tag, the acquisition flags, the error flag and the number
+of beats sent, from which the packer of row ``r`` knows that its row received
+``(beats + 7 - r) / 8`` frames, possibly none. So a group cut short before it
+reached a row still closes in that row. A row's buffer for group ``n`` is free
+once the row's engine has closed group ``n - 2``. The two tiles of a row
+receive each frame pair in the same cycle and run in lockstep, so the packer
+writes a frame when both tiles' well B records arrive.
 
 SRAM port use per 1280-cycle group is 128 writes and at most 512 traceback
 reads, and a write wins over a read in the same cycle. Traceback of a group
