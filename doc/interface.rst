@@ -269,7 +269,9 @@ Tile ports (``pda_tile``)
 =========================
 
 All in the ``clk`` domain. The top drives ``rst_n`` from its synchronized core
-reset, through pipeline registers, so it is synchronous here.
+reset, through pipeline registers, so it is synchronous here. The tile takes a
+transfer in the first cycle after ``rst_n`` rises, and ``smp_taken`` and
+``rec_valid`` are 0 in the cycle after every cycle with ``rst_n`` at 0.
 
 =================  ====  =====  ==============================================
 port               dir   width  function

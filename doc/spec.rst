@@ -99,7 +99,8 @@ table                     meaning
 ``trans_gp(b)``           gap followed by a pulse of base ``b``
 ========================  ==========================================
 
-Entries for ``d > D`` are stored but never used.
+Entries for ``d > D`` are kept only in the top's read-back copy. The tile
+stores the entries for ``d`` up to ``D``.
 
 Recurrence
 ----------
@@ -226,10 +227,13 @@ Tile micro-architecture
 unit              function
 ================  ============================================================
 input FIFO        four frame pairs; a pop returns a credit on ``smp_taken``
-emission          one state per cycle, one well-frame ahead of the lanes
+emission          one state per cycle, in an eight-stage pipeline that ends
+                  one cycle before the lane read
 prefix sum        per well, five 12-bit cost sums and the 17-bit signal sum
 register file     per well, ``D`` entries of 115 bits, written once per frame
-lanes             ``D`` max-plus lanes, lane ``j`` wired to entry ``j``
+lanes             ``D`` max-plus lanes, lane ``j`` wired to entry ``j``;
+                  ``trans_gp(b)`` is added in the lanes, which leaves the
+                  argmax unchanged
 argmax            ``D``-input max tree, ties to the shorter ``d``
 best-base select  running max over the four base evaluations
 renormalize       forms ``n``, ``N``, ``Gs``, ``Qs``, and writes the entry
@@ -243,11 +247,12 @@ Register file and lanes
 Each entry holds the five 12-bit cost sums, ``Gs``, ``Qs`` (12 bits each), the
 14-bit ``N`` and the 17-bit ``S``, which is 115 bits. Each well has ``D``
 entries used as a ring. With ``wp`` the next entry to write, lane ``j`` holds
-boundary ``t - d_j`` with ``d_j = ((wp - 1 - j) mod D) + 1``, so the lanes need
-no read crossbar, only a 2:1 well select. The duration score of a lane is
-looked up by ``d_j``. Lanes with ``d_j > t + 1`` reach back past the chunk
-start and are masked. Boundary -1 is an entry with all fields 0, written when
-the first frame of a chunk enters.
+boundary ``t - d_j`` with ``d_j = ((wp - 1 - j) mod D) + 1``. Lane ``j`` reads
+entry ``j`` of either well through a per-lane well and field select, with no
+crossbar between entries. The duration score of a lane is looked up by
+``d_j``. Boundary -1 is not stored: the lane with ``d = t + 1`` reads zero in
+every field (it selects no entry), and lanes with ``d > t + 1`` reach back past
+the chunk start and are masked.
 
 Each entry row has its own clock gate, enabled in the cycle of its write, so
 the file costs no clock power in the other nine cycles of the period. The
@@ -267,12 +272,12 @@ the renormalization and the write-back has six cycles:
 =====  ==================================================
 cycle  stage
 =====  ==================================================
-4      entry read, lane sums
-5      lane sums registered, argmax first levels
-6      argmax
-7      argmax last level, saturation, trans_gp
-8      best-base select, ``B``, ``Q``
-9      ``n``, ``N``, ``Gs``, ``Qs``, entry write
+4      entry read, differences split at the borrow
+5      lane sums
+6      argmax of groups of four
+7      final argmax, ``sat12`` and the clip of ``n``
+8      best-base select, ``fpulse``, ``qgap``, ``Qr``, ``n``
+9      ``N``, ``Gs``, ``Qs``, entry write
 =====  ==================================================
 
 Frame ``t``'s ``G`` is needed first by the pulse evaluation at cycle 11.
