@@ -53,7 +53,8 @@
       "+test=apb_reset +seed=7",
       "+test=both_resets +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=cut +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -738,8 +738,68 @@ def top_empty():
     return case, files
 
 
+SPARSE = Profile(gap_mean=REALISTIC.gap_mean, base_means=REALISTIC.base_means, sigma=40,
+                 base_sigmas=[50, 48, 52, 60], gap_pmf=geometric(24, 1, 100), width_pmf=REALISTIC.width_pmfs,
+                 base_weights=(3, 2, 2, 3))
+
+
+def top_cut():
+    rng = random.Random(0x7206)
+    case = TopCase("top_cut", derived_tables(SPARSE))
+    runs = 8
+    complete = runs - 1
+    chunks, _ = acquisition(rng, SPARSE, complete)
+    spare, _ = acquisition(rng, SPARSE, 4)
+
+    # Beats each group sends: None for a complete group, 0 for a start beat with tlast, k for beats 0 to
+    # k - 1 followed at once by the next start beat, so that rows k to 7 get no frame.
+    # Group n takes the descriptor slot of group n - 4. Runs of cut groups keep every slot busy while the
+    # output is held, and each run ends with a group that reaches the rows that the group four earlier,
+    # its opener, left without frames.
+    short = [0, 1, 1, 2, 3, 4, 5, 6, 7]
+    openers = list(range(8))
+    rng.shuffle(openers)
+    closers = [None] * (runs - 3) + [rng.randint(9, 40), 1023]
+    rng.shuffle(closers)
+    closers.append(None)
+    lengths = [None]
+    for opener, closer in zip(openers, closers):
+        cuts = [rng.choice(short) if rng.random() < 0.85 else rng.randint(8, 600) for _ in range(6)]
+        cuts[2] = opener
+        lengths += cuts + [closer]
+
+    full = 0
+    for index, length in enumerate(lengths):
+        tag = 0x0600 + index
+        if length is None:
+            case.add_group(chunks[full], tag, acq_first=int(full == 0), acq_last=int(full == complete - 1))
+            full += 1
+        else:
+            chunk = spare[index % len(spare)]
+            flags = rng.getrandbits(2)
+            if length == 0:
+                case.add_group(chunk, tag, acq_first=flags & 1, acq_last=flags >> 1, tlast_at=0)
+            else:
+                case.add_group(chunk, tag, acq_first=flags & 1, acq_last=flags >> 1, cut=length)
+    assert full == complete
+    files = case.build()
+
+    # slot pairs where group n reaches a row that group n - 4 left without frames
+    sent = [len(group["data"]) for group in case.groups]
+    assert sent == [model.GROUP_BEATS if length is None else length for length in lengths], sent
+    pairs = [(n, [row for row in range(model.ROWS) if sent[n - 4] <= row < sent[n]])
+             for n in range(4, len(sent))]
+    pairs = [(n, rows) for n, rows in pairs if rows]
+    assert sorted(set(sent[n - 4] for n, _ in pairs)) == list(range(8)), pairs
+    case.note = ("beats sent %s; %d groups reach a row that the group four earlier left empty, "
+                 "%d of them complete, %d rows in all" % (
+                     ",".join("F" if value == model.GROUP_BEATS else str(value) for value in sent), len(pairs),
+                     sum(1 for n, _ in pairs if sent[n] == model.GROUP_BEATS), sum(len(r) for _, r in pairs)))
+    return case, files
+
+
 BUILDERS = [tile_random, tile_exact_d, tile_empty, tile_saturate, tile_negative,
-            top_workload, top_seam, top_framing, top_dense, top_empty]
+            top_workload, top_seam, top_framing, top_dense, top_empty, top_cut]
 
 
 # Write or check
