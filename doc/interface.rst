@@ -35,13 +35,14 @@ port                 dir   width  function
 ``apb_pready``       out   1
 ``apb_pslverr``      out   1
 ``scan_en``          in    1      scan shift enable, 0 in functional mode
-``scan_in``          in    34     chain inputs
-``scan_out``         out   34     chain outputs
+``scan_in``          in    35     chain inputs
+``scan_out``         out   35     chain outputs
 ===================  ====  =====  ==============================================
 
 Chains 0 to 31 run through the tiles (chains ``2t`` and ``2t+1`` through
-``u_tile_t``), chain 32 through the top's ``clk`` flip-flops and chain 33
-through its ``pclk`` flip-flops. All AXI4-Stream signals are in the ``clk``
+``u_tile_t``), chains 32 and 33 through the top's ``clk`` flip-flops (about
+3,200 each, split by placement) and chain 34 through its ``pclk``
+flip-flops. All AXI4-Stream signals are in the ``clk``
 domain, and a transfer takes place in a cycle where ``tvalid`` and ``tready``
 are both 1.
 

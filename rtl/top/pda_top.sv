@@ -33,9 +33,9 @@ module pda_top
   input  logic         scan_en,
   // Chains 32 and 33 are stitched by the flow.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [33:0]  scan_in,
+  input  logic [34:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [33:0]  scan_out
+  output logic [34:0]  scan_out
 );
 
   // Core reset
@@ -49,6 +49,22 @@ module pda_top
   );
 
   assign rst = !core_rst_n;
+
+  // Unit reset copies
+  // Each unit gets its own copy one stage after the synchronizer, so that the
+  // copies are placed at their units and no single net spans the strip. All
+  // copies release in the same cycle.
+  (* keep *) logic rst_dispatch;
+  (* keep *) logic rst_merge;
+  (* keep *) logic rst_regs;
+  (* keep *) logic [ROWS-1:0] rst_row;
+
+  always_ff @(posedge clk) begin
+    rst_dispatch <= rst;
+    rst_merge <= rst;
+    rst_regs <= rst;
+    rst_row <= {ROWS{rst}};
+  end
 
   // Dispatcher
   logic                         enable;
@@ -74,7 +90,7 @@ module pda_top
 
   pda_dispatch u_dispatch (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_dispatch),
     .scan_en           (scan_en),
     .enable            (enable),
     .s_axis_tdata      (s_axis_tdata),
@@ -465,7 +481,7 @@ module pda_top
 
   // Chains 32 and 33 through the top's own clk and pclk flip-flops are
   // stitched by the flow.
-  assign scan_out[33:32] = 2'b00;
+  assign scan_out[34:32] = 3'b000;
 
   // Row back ends
   logic [ROWS-1:0]       seg_valid;
@@ -476,7 +492,7 @@ module pda_top
     .ROW (0)
   ) u_row_0 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[0]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[0]),
     .rec_well       (row_rec_well[0]),
@@ -497,7 +513,7 @@ module pda_top
     .ROW (1)
   ) u_row_1 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[1]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[1]),
     .rec_well       (row_rec_well[1]),
@@ -518,7 +534,7 @@ module pda_top
     .ROW (2)
   ) u_row_2 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[2]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[2]),
     .rec_well       (row_rec_well[2]),
@@ -539,7 +555,7 @@ module pda_top
     .ROW (3)
   ) u_row_3 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[3]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[3]),
     .rec_well       (row_rec_well[3]),
@@ -560,7 +576,7 @@ module pda_top
     .ROW (4)
   ) u_row_4 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[4]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[4]),
     .rec_well       (row_rec_well[4]),
@@ -581,7 +597,7 @@ module pda_top
     .ROW (5)
   ) u_row_5 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[5]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[5]),
     .rec_well       (row_rec_well[5]),
@@ -602,7 +618,7 @@ module pda_top
     .ROW (6)
   ) u_row_6 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[6]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[6]),
     .rec_well       (row_rec_well[6]),
@@ -623,7 +639,7 @@ module pda_top
     .ROW (7)
   ) u_row_7 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_row[7]),
     .scan_en        (scan_en),
     .rec_valid      (row_rec_valid[7]),
     .rec_well       (row_rec_well[7]),
@@ -646,7 +662,7 @@ module pda_top
 
   pda_merge u_merge (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_merge),
     .scan_en           (scan_en),
     .seg_valid         (seg_valid),
     .seg_data          (seg_data),
@@ -676,7 +692,7 @@ module pda_top
 
   pda_regs u_regs (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_regs),
     .scan_en       (scan_en),
     .req           (req),
     .req_addr      (req_addr),
