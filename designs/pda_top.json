@@ -54,7 +54,8 @@
       "+test=both_resets +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=registers +seed=10",
-      "+test=cut +seed=11"
+      "+test=cut +seed=11",
+      "+test=ties"
     ],
     "timescale": "1ns/1ps"
   },

@@ -798,8 +798,144 @@ def top_cut():
     return case, files
 
 
+def tie_tables(rng):
+    """Means far apart, so that a frame at a mean belongs plainly to its state, and distinct random duration
+    and transition costs up to 191, so that one frame between two means can tip the choice of a width and
+    no entry holds the value of another."""
+    means = [(rng.randint(-100, 100), rng.randint(-100, 100)), (700, -500), (-500, 700), (700, 700), (-700, -700)]
+    scales = [rng.randint(30, 90) for _ in range(5)]
+    costs = rng.sample(range(192), 5 * D + 6)
+    gapdur = [costs.pop() if d <= D else 0 for d in range(1, 17)]
+    width = [[costs.pop() if d <= D else 0 for d in range(1, 17)] for _ in range(4)]
+    return model.Tables.build(means, scales, gapdur, width, costs.pop(), costs.pop(),
+                              [costs.pop() for _ in range(4)])
+
+
+def inverted_tables(tables):
+    """Every bit of every entry inverted: means mirrored, and scales and costs counted down from 255."""
+    entries = [(~value) & (0xFFF if address < 10 else 0xFF) for address, value in enumerate(tables.entries)]
+    entries[15] = 0
+    for address in range(16 + D, 32):
+        entries[address] = 0
+    for address in range(32, 96):
+        if (address - 32) % 16 >= D:
+            entries[address] = 0
+    return model.Tables(entries)
+
+
+TIE_LEAD = 3
+TIE_SEAL = 3
+
+
+def tie_frames(tables, base, width, gap, closer, level):
+    """A gap, a pulse of width - 1 frames at the base's mean and one shoulder frame at the given level
+    between the gap and base means, a gap, and a closing pulse of TIE_SEAL frames at another mean."""
+    empty = tables.mean[0]
+    mean = tables.mean[base + 1]
+    shoulder = tuple(int(round(empty[c] + level * (mean[c] - empty[c]))) for c in range(2))
+    return ([empty] * TIE_LEAD + [mean] * (width - 1) + [shoulder] + [empty] * gap
+            + [tables.mean[closer + 1]] * TIE_SEAL)
+
+
+def tie_decision(tables, frames):
+    """Pulses decoded in frames, placed between two closing pulses as in the case."""
+    seal = [tables.mean[1]] * TIE_SEAL
+    chunk = seal + frames + [tables.mean[0]] * TIE_LEAD + [tables.mean[3]] * TIE_SEAL
+    chunk += [tables.mean[0]] * (FRAMES - len(chunk))
+    segments = model.traceback(model.decode_chunk(tables, chunk), True, True)
+    return tuple(sorted((s["start"] - TIE_SEAL, s["width"], s["base"]) for s in segments
+                        if TIE_SEAL <= s["start"] < TIE_SEAL + len(frames)))
+
+
+def tie_edges(tables):
+    """For each base and width, the two shoulder levels, 1/65536 apart, between which the decode turns
+    from one width to the other: {(base, width): (gap, closer, [(level, decision)] * 2)}."""
+    edges = {}
+    for base in range(4):
+        for width in range(1, D + 1):
+            gap = 1 + (base * D + width) % (D - 1)
+            closer = (base + 1) % 4
+            low, high = 0.0, 1.0
+            below = tie_decision(tables, tie_frames(tables, base, width, gap, closer, low))
+            above = tie_decision(tables, tie_frames(tables, base, width, gap, closer, high))
+            if below == above:
+                continue
+            for _ in range(16):
+                middle = (low + high) / 2
+                if tie_decision(tables, tie_frames(tables, base, width, gap, closer, middle)) == below:
+                    low = middle
+                else:
+                    high = middle
+            edges[(base, width)] = (gap, closer, [(low, below), (high, above)])
+    return edges
+
+
+def tie_case(name, tables, rng, tag):
+    case = TopCase(name, tables)
+    edges = tie_edges(tables)
+
+    # Both sides of every edge in each tile, shared by its two wells. Every chunk opens with a closing pulse,
+    # so that each tie sits between two of them as when its edge was found.
+    streams = []
+    planted = []
+    for tile in range(16):
+        items = [(key, side) for key in sorted(edges) for side in range(2)]
+        rng.shuffle(items)
+        for half in range(2):
+            stream = []
+            expected = []
+            for key, side in items[half::2]:
+                gap, closer, sides = edges[key]
+                level, decision = sides[side]
+                frames = tie_frames(tables, key[0], key[1], gap, closer, level)
+                used = len(stream) % FRAMES
+                if used + len(frames) + TIE_LEAD + TIE_SEAL > FRAMES:
+                    stream += [tables.mean[0]] * (FRAMES - used)
+                    used = 0
+                if used == 0:
+                    stream += [tables.mean[1 + (len(stream) // FRAMES + tile) % 4]] * TIE_SEAL
+                expected.append((len(stream), len(frames), decision))
+                stream += frames
+            streams.append(stream)
+            planted.append(expected)
+    groups = -(-max(len(stream) for stream in streams) // FRAMES)
+    for stream in streams:
+        stream += [tables.mean[0]] * (FRAMES * groups - len(stream))
+
+    # wells 4r + 2c and 4r + 2c + 1 belong to tile 2r + c
+    for index in range(groups):
+        chunk = [streams[tile_well][FRAMES * index:FRAMES * (index + 1)] for tile_well in range(WELLS)]
+        case.add_group(chunk, tag + index, acq_first=index % 2, acq_last=index // 2 % 2)
+    files = case.build()
+
+    # each tie decodes in the case as it did alone
+    held = 0
+    for well, expected in enumerate(planted):
+        found = [(FRAMES * index + s["start"], s["width"], s["base"]) for index, group in enumerate(case.groups)
+                 for s in group["segments"][well]]
+        for start, length, decision in expected:
+            inside = tuple(sorted((first - start, width, base) for first, width, base in found
+                                  if start <= first < start + length))
+            held += inside == decision
+    total = sum(len(expected) for expected in planted)
+    assert held >= 0.9 * total, (held, total)
+    case.note = "edges found for %d of %d pairs of base and width, %d of %d ties decode as placed" % (
+        len(edges), 4 * D, held, total)
+    return case, files
+
+
+def top_ties():
+    rng = random.Random(0x7207)
+    return tie_case("top_ties", tie_tables(rng), rng, 0x0700)
+
+
+def top_ties_not():
+    rng = random.Random(0x7208)
+    return tie_case("top_ties_not", inverted_tables(tie_tables(random.Random(0x7207))), rng, 0x0780)
+
+
 BUILDERS = [tile_random, tile_exact_d, tile_empty, tile_saturate, tile_negative,
-            top_workload, top_seam, top_framing, top_dense, top_empty, top_cut]
+            top_workload, top_seam, top_framing, top_dense, top_empty, top_cut, top_ties, top_ties_not]
 
 
 # Write or check

@@ -1,0 +1,191 @@
+# Malkoha-PDA implementation flow, ORFS stages run from the repository
+
+ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES := 4
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place-tile
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE
+FORCE:
+
+# A stage reruns when the hash of its inputs changes, not on file dates.
+# inputs.sha256 is rewritten only when its content differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# The lines of one labelled section of an ORFS config, for a stage's hash.
+config_section = $(shell awk -v want='$(2)' '/^\# [a-z ]+$$/{section=substr($$0,3)} section==want' $(1) | sha256sum | cut -c1-16)
+
+# ------------------------------------------------------------------------------
+# pda_tile
+TILE_FLOW := $(ROOT)/flow/pda_tile
+TILE_CONFIG := $(TILE_FLOW)/config.mk
+TILE_BUILD ?= $(ROOT)/build/pda_tile
+TILE_FILELIST ?= $(ROOT)/rtl/tile/files.f
+TILE_RTL = $(TILE_FILELIST) $(foreach file,$(shell sed -e 's://.*::' -e '/^[[:space:]]*[-+]/d' $(TILE_FILELIST)),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file)))
+TILE_SDC := $(ROOT)/constraints/pda_tile.sdc
+TILE_MODES := func shift
+TILE_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl) $(TILE_FLOW)/setup.tcl
+
+# The platform overwrites DONT_USE_CELLS, so the list is given here in full.
+# DFFHQx4 has no scan twin. SDFH stays usable so that repair may size scan flops.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+orfs_tile = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+  TILE_FILELIST=$(TILE_FILELIST) WORK_HOME=$(TILE_BUILD) OBJECTS_DIR=$(TILE_BUILD)/objects \
+  RESULTS_DIR=$(TILE_BUILD)/$(1) LOG_DIR=$(TILE_BUILD)/$(1)/logs REPORTS_DIR=$(TILE_BUILD)/$(1)/reports \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+# Empties a stage folder but its hash, and seeds it with the previous stage's results.
+define stage_start
+	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	$(if $(1),cp $(1) $(@D)/)
+endef
+
+define stage_end
+	cp $(@D)/inputs.sha256 $@
+endef
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile abstract-tile route-tile final-tile clean-tile
+synth-tile: $(TILE_BUILD)/synth/stage.done
+floorplan-tile: $(TILE_BUILD)/floorplan/stage.done
+place-tile: $(TILE_BUILD)/place/stage.done
+cts-tile: $(TILE_BUILD)/cts/stage.done
+abstract-tile: $(TILE_BUILD)/abstract/stage.done
+route-tile: $(TILE_BUILD)/route/stage.done
+final-tile: $(TILE_BUILD)/final/stage.done
+
+$(TILE_BUILD)/synth/inputs.sha256: FORCE
+	$(call hash_inputs,$(TILE_RTL) $(TILE_SDC),$(call config_section,$(TILE_CONFIG),design) \
+	  $(call config_section,$(TILE_CONFIG),libraries and corners) \
+	  $(call config_section,$(TILE_CONFIG),synthesis) '$(TILE_DONT_USE)')
+
+$(TILE_BUILD)/synth/stage.done: $(TILE_BUILD)/synth/inputs.sha256
+	$(call stage_start)
+	$(call orfs_tile,synth) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(@D)/1_2_yosys.v $(@D)/pda_tile.v
+	$(ROOT)/scripts/check_regfile_share $(@D)/pda_tile.v | tee $(@D)/regfile_share.txt
+	$(call stage_end)
+
+$(TILE_BUILD)/floorplan/inputs.sha256: $(TILE_BUILD)/synth/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl \
+	  $(TILE_FLOW)/pdn.tcl,$(call config_section,$(TILE_CONFIG),floorplan))
+
+$(TILE_BUILD)/floorplan/stage.done: $(TILE_BUILD)/floorplan/inputs.sha256
+	$(call stage_start,$(TILE_BUILD)/synth/1_synth.odb $(TILE_BUILD)/synth/1_synth.sdc)
+	$(call orfs_tile,floorplan) do-floorplan
+	$(ROOT)/scripts/check_utilization --target 54 --tolerance 1 $(@D)/2_floorplan.odb | tee $(@D)/utilization.txt
+	$(call stage_end)
+
+$(TILE_BUILD)/place/inputs.sha256: $(TILE_BUILD)/floorplan/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/connect.tcl \
+	  $(TILE_FLOW)/check.tcl $(TILE_FLOW)/report.tcl $(TILE_FLOW)/floorplan_rules.toml \
+	  $(wildcard $(ROOT)/scripts/check_* $(ROOT)/scripts/*.py $(ROOT)/scripts/*.tcl) \
+	  $(foreach mode,$(TILE_MODES),$(ROOT)/constraints/pda_tile.$(mode).sdc),\
+	  $(call config_section,$(TILE_CONFIG),placement))
+
+$(TILE_BUILD)/place/stage.done: $(TILE_BUILD)/place/inputs.sha256
+	$(call stage_start,$(TILE_BUILD)/floorplan/2_floorplan.odb $(TILE_BUILD)/floorplan/2_floorplan.sdc)
+	$(call orfs_tile,place) do-place do-3_6_place_repair_timing
+	cp $(@D)/3_6_place_repair_timing.odb $(@D)/pda_tile.odb
+	cp $(@D)/3_place.sdc $(@D)/pda_tile.sdc
+	for sdc in $(TILE_SDC) $(foreach mode,$(TILE_MODES),$(ROOT)/constraints/pda_tile.$(mode).sdc); do \
+	  $(call orfs_tile,place) run RUN_SCRIPT=$(TILE_FLOW)/check.tcl CHECK_SDC=$$sdc \
+	    RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc); \
+	done
+	for mode in $(TILE_MODES); do \
+	  $(call orfs_tile,place) run RUN_SCRIPT=$(TILE_FLOW)/report.tcl \
+	    REPORT_SDC=$(ROOT)/constraints/pda_tile.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null; \
+	  grep -v 'STA-1[12]1[12]' $(@D)/logs/timing_$$mode.log > $(@D)/timing_$$mode.txt; \
+	done
+	$(ROOT)/scripts/check_floorplan $(TILE_FLOW)/floorplan_rules.toml $(@D)/pda_tile.odb | tee $(@D)/floorplan.txt
+	$(ROOT)/scripts/check_slvt tile=$(@D)/pda_tile.odb | tee $(@D)/slvt.txt
+	$(call stage_end)
+
+$(TILE_BUILD)/cts/inputs.sha256: $(TILE_BUILD)/place/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/clock.tcl,\
+	  $(call config_section,$(TILE_CONFIG),clock tree))
+
+$(TILE_BUILD)/cts/stage.done: $(TILE_BUILD)/cts/inputs.sha256
+	$(call stage_start)
+	cp $(TILE_BUILD)/place/pda_tile.odb $(@D)/3_place.odb
+	cp $(TILE_BUILD)/place/pda_tile.sdc $(@D)/3_place.sdc
+	$(call orfs_tile,cts) do-cts
+	$(call stage_end)
+
+# Timing views and abstract of the tile for the top, from the built tree, one corner a session:
+# with both loaded, the fast view would get the slow corner's clock-to-output.
+$(TILE_BUILD)/abstract/inputs.sha256: $(TILE_BUILD)/cts/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/abstract.tcl,)
+
+$(TILE_BUILD)/abstract/stage.done: $(TILE_BUILD)/abstract/inputs.sha256
+	$(call stage_start)
+	cp $(TILE_BUILD)/cts/4_cts.odb $(@D)/pda_tile.odb
+	for corner in slow fast; do \
+	  $(call orfs_tile,abstract) run RUN_SCRIPT=$(TILE_FLOW)/abstract.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$corner > /dev/null; \
+	done
+	test -s $(@D)/pda_tile.lef -a -s $(@D)/pda_tile_slow.lib -a -s $(@D)/pda_tile_fast.lib
+	$(call stage_end)
+
+$(TILE_BUILD)/route/inputs.sha256: $(TILE_BUILD)/cts/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_LIB),$(call config_section,$(TILE_CONFIG),routing))
+
+$(TILE_BUILD)/route/stage.done: $(TILE_BUILD)/route/inputs.sha256
+	$(call stage_start,$(TILE_BUILD)/cts/4_cts.odb $(TILE_BUILD)/cts/4_cts.sdc)
+	$(call orfs_tile,route) do-route
+	$(call stage_end)
+
+$(TILE_BUILD)/final/inputs.sha256: $(TILE_BUILD)/route/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_LIB),$(call config_section,$(TILE_CONFIG),finishing))
+
+$(TILE_BUILD)/final/stage.done: $(TILE_BUILD)/final/inputs.sha256
+	$(call stage_start,$(TILE_BUILD)/route/5_route.odb $(TILE_BUILD)/route/5_route.sdc)
+	$(call orfs_tile,final) do-finish do-gds
+	cp $(@D)/6_final.odb $(@D)/pda_tile.odb
+	cp $(@D)/6_final.gds $(@D)/pda_tile.gds
+	$(call stage_end)
+
+# Constraints and taps of the placed tile, before the tree is built
+.PHONY: early-tile
+early-tile: $(TILE_BUILD)/place/stage.done
+	cd $(ROOT) && signoff run signoff/pda_tile.toml --early $(TILE_BUILD)/place/pda_tile.odb \
+	  --out build/signoff_early/pda_tile -j $(NUM_CORES)
+
+# Each check must fail on its bad input.
+expect_failure = if $(2) > $(TILE_BUILD)/checks/$(1).log 2>&1; then \
+	  echo "$(1): passed a bad input"; exit 1; \
+	else grep -h -m 3 'FAIL\|ERROR' $(TILE_BUILD)/checks/$(1).log; echo "$(1): failed on its bad input, as it should"; fi
+
+tile_check = $(call orfs_tile,place) run RUN_SCRIPT=$(TILE_FLOW)/check.tcl LOG_DIR=$(TILE_BUILD)/checks
+
+.PHONY: test-checks
+test-checks: $(TILE_BUILD)/place/stage.done
+	mkdir -p $(TILE_BUILD)/checks
+	$(call expect_failure,regfile_share,$(ROOT)/scripts/check_regfile_share $(ROOT)/tests/cases/flow_regfile_heavy.v)
+	$(call expect_failure,slvt,$(ROOT)/scripts/check_slvt heavy=$(ROOT)/tests/cases/flow_slvt_heavy.v)
+	$(call expect_failure,utilization,$(ROOT)/scripts/check_utilization --target 40 $(TILE_BUILD)/place/pda_tile.odb)
+	$(call expect_failure,floorplan,$(ROOT)/scripts/check_floorplan $(ROOT)/tests/cases/flow_floorplan_west.toml \
+	  $(TILE_BUILD)/place/pda_tile.odb)
+	$(call expect_failure,unmatched,$(tile_check) CHECK_SDC=$(ROOT)/tests/cases/flow_unmatched.sdc RUN_LOG_NAME_STEM=unmatched)
+	$(call expect_failure,unconstrained,$(tile_check) CHECK_SDC=$(ROOT)/tests/cases/flow_unconstrained.sdc \
+	  RUN_LOG_NAME_STEM=unconstrained)
+	for fault in supply placement; do \
+	  BREAK_FROM=$(TILE_BUILD)/place/pda_tile.odb BREAK_WHAT=$$fault BREAK_TO=$(TILE_BUILD)/checks/$$fault.odb \
+	    openroad -no_init -no_splash -exit $(ROOT)/tests/cases/flow_break_placed.tcl > /dev/null; \
+	  $(call expect_failure,$$fault,$(tile_check) CHECK_SDC=$(ROOT)/constraints/pda_tile.func.sdc \
+	    CHECK_ODB=$(TILE_BUILD)/checks/$$fault.odb RUN_LOG_NAME_STEM=$$fault); \
+	done
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# ------------------------------------------------------------------------------
+-include $(ROOT)/flow/pda_top/rules.mk

@@ -1,0 +1,54 @@
+# pda_tile on ASAP7, ORFS settings by stage
+
+# design
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export REPO_ROOT := $(abspath $(TILE_FLOW)/../..)
+export PLATFORM = asap7
+export DESIGN_NAME = pda_tile
+export DESIGN_NICKNAME = pda_tile
+export NUM_CORES = 4
+
+# The tile's file list names the sources from the repository root, package first.
+TILE_FILELIST ?= $(REPO_ROOT)/rtl/tile/files.f
+export VERILOG_FILES = $(foreach file,$(shell sed -e 's://.*::' -e '/^[[:space:]]*[-+]/d' $(TILE_FILELIST)),$(if $(filter /%,$(file)),$(file),$(REPO_ROOT)/$(file)))
+export SDC_FILE = $(REPO_ROOT)/constraints/pda_tile.sdc
+# ORFS drops SDC_FILE after synthesis; the tree step reads the constraints again from TILE_SDC.
+export TILE_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW)/setup.tcl
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export TILE_UTILIZATION = 54
+export TILE_ASPECT = 1.2
+export TILE_MARGIN = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/connect.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

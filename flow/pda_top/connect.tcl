@@ -1,0 +1,2 @@
+# New cells onto the supply nets
+global_connect

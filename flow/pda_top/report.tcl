@@ -1,0 +1,17 @@
+# Placed-top timing in one mode (REPORT_SDC) at every corner, with placement parasitics
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/pda_top.odb
+source $::env(LAYER_PARASITICS_FILE)
+read_sdc $::env(REPORT_SDC)
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "%s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+report_checks -corner slow -path_delay max -group_path_count 12 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1

@@ -1,0 +1,12 @@
+# Tile black box without parameters
+
+# The black box keeps the tile's local parameters, which the timer's netlist
+# reader can't parse, so its instances lose them before mapping.
+set dump [tee -q -s result.string dump t:pda_tile]
+set names {}
+foreach {match name} [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} $dump] {
+  lappend names $name
+}
+foreach name [lsort -unique $names] {
+  setparam -unset $name t:pda_tile
+}

@@ -1,0 +1,3 @@
+# Netlist of a database for the shift simulation, without supply pins
+read_db $::env(SCAN_SHIFT_ODB)
+write_verilog $::env(SCAN_SHIFT_NETLIST)
