@@ -1,6 +1,6 @@
-=====================
+=================
 pda_top floorplan
-=====================
+=================
 
 This note derives the sizes of the ``pda_top`` floorplan from the plan in the
 specification (Floorplan). The flow computes them again at every run from the

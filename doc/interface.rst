@@ -1,6 +1,6 @@
-==========================
+=====================
 Malkoha-PDA interface
-==========================
+=====================
 
 This is what is seen at the ports and registers of ``pda_top``, and of the
 hardened ``pda_tile`` inside it. The decoding behind it is in the

@@ -1,6 +1,6 @@
-==========================
+========================
 Tile port timing budgets
-==========================
+========================
 
 The top registers every ``pda_tile`` input and output in the channel next to
 the tile, so each tile port path has one register in the top and one in the
