@@ -1,4 +1,4 @@
-// Four-state reset bench of pda_tile: control outputs must be known after reset
+// Four-state reset bench of pda_tile, whose control outputs must be known after reset
 `timescale 1ns / 10ps
 
 module four_state_tile_tb;
@@ -55,7 +55,7 @@ module four_state_tile_tb;
   end
 
   // control outputs
-  // scan_out is checked too: with scan_en at 0 the RTL drives it to 0.
+  // scan_out is checked too, since the RTL drives it to 0 with scan_en at 0.
   always @(negedge clk) begin
     if (checking) begin
       cycles++;

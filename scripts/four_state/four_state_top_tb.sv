@@ -1,4 +1,4 @@
-// Four-state reset bench of pda_top: control outputs must be known after reset
+// Four-state reset bench of pda_top, whose control outputs must be known after reset
 `timescale 1ns / 10ps
 
 module four_state_top_tb;
@@ -79,9 +79,9 @@ module four_state_top_tb;
   end
 
   // control outputs
-  // PSLVERR counts only while PSEL is low, and on the cycle that completes an
-  // access (checked in the read below). scan_out is checked too: with scan_en
-  // at 0 the RTL drives it to 0.
+  // PSLVERR is checked while PSEL is low and on the cycle that completes an
+  // access. scan_out is checked too, since the RTL drives it to 0 with scan_en
+  // at 0.
   always @(negedge clk) begin
     if (checking) begin
       cycles++;

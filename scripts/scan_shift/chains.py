@@ -80,8 +80,7 @@ class Design:
         items = []
         seen = set()
         bit = end
-        path = None
-        while path is None:
+        while True:
             if bit in seen:
                 path = Path(error=f"loop at net {bit}")
                 break

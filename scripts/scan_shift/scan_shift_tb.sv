@@ -1,4 +1,4 @@
-// Shift bench: drives stimulus.hex into the chains with scan_en at 1 and records scan_out
+// Shift bench that drives stimulus.hex into the chains with scan_en at 1 and records scan_out
 `timescale 1ns / 1ps
 
 module scan_shift_tb #(
