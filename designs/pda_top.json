@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=seam",
@@ -55,7 +55,7 @@
       "+test=reset_sweep +seed=9",
       "+test=registers +seed=10",
       "+test=cut +seed=11",
-      "+test=ties"
+      "+test=ties +then=top_ties_inv"
     ],
     "timescale": "1ns/1ps"
   },

@@ -799,12 +799,12 @@ def top_cut():
 
 
 def tie_tables(rng):
-    """Means far apart, so that a frame at a mean belongs plainly to its state, and distinct random duration
-    and transition costs up to 191, so that one frame between two means can tip the choice of a width and
-    no entry holds the value of another."""
+    """Means far apart, so that a frame at a mean belongs plainly to its state, and distinct random costs
+    and scales from 64 to 191, so that one frame between two means can tip the choice of a width, no entry
+    holds the value of another, and the inverted tables stay in the same range."""
     means = [(rng.randint(-100, 100), rng.randint(-100, 100)), (700, -500), (-500, 700), (700, 700), (-700, -700)]
-    scales = [rng.randint(30, 90) for _ in range(5)]
-    costs = rng.sample(range(192), 5 * D + 6)
+    costs = rng.sample(range(64, 192), 5 * D + 6)
+    scales = [rng.randint(64, 191) for _ in range(5)]
     gapdur = [costs.pop() if d <= D else 0 for d in range(1, 17)]
     width = [[costs.pop() if d <= D else 0 for d in range(1, 17)] for _ in range(4)]
     return model.Tables.build(means, scales, gapdur, width, costs.pop(), costs.pop(),
@@ -904,7 +904,7 @@ def tie_case(name, tables, rng, tag):
 
     # wells 4r + 2c and 4r + 2c + 1 belong to tile 2r + c
     for index in range(groups):
-        chunk = [streams[tile_well][FRAMES * index:FRAMES * (index + 1)] for tile_well in range(WELLS)]
+        chunk = [streams[well][FRAMES * index:FRAMES * (index + 1)] for well in range(WELLS)]
         case.add_group(chunk, tag + index, acq_first=index % 2, acq_last=index // 2 % 2)
     files = case.build()
 
@@ -929,13 +929,13 @@ def top_ties():
     return tie_case("top_ties", tie_tables(rng), rng, 0x0700)
 
 
-def top_ties_not():
+def top_ties_inv():
     rng = random.Random(0x7208)
-    return tie_case("top_ties_not", inverted_tables(tie_tables(random.Random(0x7207))), rng, 0x0780)
+    return tie_case("top_ties_inv", inverted_tables(tie_tables(random.Random(0x7207))), rng, 0x0780)
 
 
 BUILDERS = [tile_random, tile_exact_d, tile_empty, tile_saturate, tile_negative,
-            top_workload, top_seam, top_framing, top_dense, top_empty, top_cut, top_ties, top_ties_not]
+            top_workload, top_seam, top_framing, top_dense, top_empty, top_cut, top_ties, top_ties_inv]
 
 
 # Write or check
