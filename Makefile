@@ -120,19 +120,23 @@ $(TILE_BUILD)/cts/stage.done: $(TILE_BUILD)/cts/inputs.sha256
 	$(call orfs_tile,cts) do-cts
 	$(call stage_end)
 
-# Timing views and abstract of the tile for the top, from the built tree, one corner a session:
-# with both loaded, the fast view would get the slow corner's clock-to-output.
-$(TILE_BUILD)/abstract/inputs.sha256: $(TILE_BUILD)/cts/stage.done FORCE
-	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/abstract.tcl,)
+# Timing views and abstract of the routed tile for the top, one corner a session:
+# with several loaded, the fast view would get the slow corner's clock-to-output.
+# The typical corner takes the platform's TT files, named for ORFS to expand.
+TILE_VIEW_CORNERS := slow typical fast
+
+$(TILE_BUILD)/abstract/inputs.sha256: $(TILE_BUILD)/final/stage.done FORCE
+	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/abstract.tcl,$(TILE_VIEW_CORNERS))
 
 $(TILE_BUILD)/abstract/stage.done: $(TILE_BUILD)/abstract/inputs.sha256
 	$(call stage_start)
-	cp $(TILE_BUILD)/cts/4_cts.odb $(@D)/pda_tile.odb
-	for corner in slow fast; do \
+	cp $(TILE_BUILD)/final/pda_tile.odb $(TILE_BUILD)/final/pda_tile.spef $(TILE_BUILD)/final/pda_tile.v $(@D)/
+	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(call orfs_tile,abstract) run RUN_SCRIPT=$(TILE_FLOW)/abstract.tcl CORNERS=$$corner \
-	    RUN_LOG_NAME_STEM=abstract_$$corner > /dev/null; \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_LOG_NAME_STEM=abstract_$$corner > /dev/null; \
+	  test -s $(@D)/pda_tile_$$corner.lib; \
 	done
-	test -s $(@D)/pda_tile.lef -a -s $(@D)/pda_tile_slow.lib -a -s $(@D)/pda_tile_fast.lib
+	test -s $(@D)/pda_tile.lef
 	$(call stage_end)
 
 $(TILE_BUILD)/route/inputs.sha256: $(TILE_BUILD)/cts/stage.done FORCE
@@ -144,14 +148,30 @@ $(TILE_BUILD)/route/stage.done: $(TILE_BUILD)/route/inputs.sha256
 	$(call stage_end)
 
 $(TILE_BUILD)/final/inputs.sha256: $(TILE_BUILD)/route/stage.done FORCE
-	$(call hash_inputs,$< $(TILE_LIB),$(call config_section,$(TILE_CONFIG),finishing))
+	$(call hash_inputs,$< $(TILE_LIB) $(TILE_FLOW)/eco.tcl,$(call config_section,$(TILE_CONFIG),finishing))
 
 $(TILE_BUILD)/final/stage.done: $(TILE_BUILD)/final/inputs.sha256
 	$(call stage_start,$(TILE_BUILD)/route/5_route.odb $(TILE_BUILD)/route/5_route.sdc)
-	$(call orfs_tile,final) do-finish do-gds
+	$(call orfs_tile,final) do-finish
+	$(call orfs_tile,final) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco > /dev/null
+	grep -q FLW-0940 $(@D)/logs/6_eco.log
+	$(call orfs_tile,final) do-gds
 	cp $(@D)/6_final.odb $(@D)/pda_tile.odb
 	cp $(@D)/6_final.gds $(@D)/pda_tile.gds
+	cp $(@D)/6_final.v $(@D)/pda_tile.v
+	cp $(@D)/6_final.spef $(@D)/pda_tile.spef
 	$(call stage_end)
+
+# Pictures for the run records, from the routed tile's DEF
+TILE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+.PHONY: pictures-tile
+pictures-tile: $(TILE_BUILD)/final/stage.done
+	for kind in route clock; do \
+	  klayout -b -r $(TILE_FLOW)/picture.py -rd def_file=$(TILE_BUILD)/final/6_final.def -rd lefs="$(TILE_LEFS)" \
+	    -rd png=$(ROOT)/runs/pictures/pda_tile_$$kind.png -rd kind=$$kind; \
+	done
 
 # Constraints and taps of the placed tile, before the tree is built
 .PHONY: early-tile

@@ -27,7 +27,11 @@ if {$top_mode eq "func"} {
 } elseif {$top_mode eq "shift"} {
   # Shift holds SE high at the top's scan flip-flops only. Held at a clock gate,
   # it would stop OpenSTA's clock there and leave the flip-flops behind it untimed.
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  # The synthesized netlist has no scan flip-flops yet, so it holds nothing.
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  }
 }
 
 # port drivers and loads
@@ -73,6 +77,10 @@ if {$top_mode eq "flow"} {
   # runs the clocks at their functional rates, gives it the shift period.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9 -hold -from [get_ports scan_en]
+
+  # Into the pclk flip-flops, scan_en would otherwise fall under the crossing
+  # bound below, which takes no multicycle. Shift times these paths.
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # crossings between clk and pclk

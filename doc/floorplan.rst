@@ -8,7 +8,8 @@ tile's abstract and the top's own cell area (``flow/pda_top/outline.tcl``,
 with the geometry in ``flow/pda_top/setup.tcl``), and
 ``scripts/check_floorplan_top`` checks the result. The figures below are those
 of the floorplan built with the tile's abstract from its own flow, an outline of
-99.252 x 82.890 um, and the top netlist synthesized from the current RTL.
+99.252 x 82.890 um, and the top netlist synthesized from the RTL with 35 scan
+chains and a reset copy for each unit.
 
 Grids
 =====
@@ -51,9 +52,9 @@ The strip spans the die's width W. Its height is
 
 where A is the cell area of the top's own logic after the scan swap (tiles,
 SRAMs and tap cells left out) and 1,404.48 um2 is one SRAM (16.72 x 84 um).
-The synthesized top gives A = 3,456.4 um2, so
-S = (3,456.4 + 11,235.8) / (0.52 x 228.474) = 123.666 um, which rounds up to
-123.696 um on the M4 grid. The die is therefore 228.474 x 866.746 um
+The synthesized top gives A = 3,461.3 um2, so
+S = (3,461.3 + 11,235.8) / (0.52 x 228.474) = 123.708 um, which rounds up to
+123.744 um on the M4 grid. The die is therefore 228.474 x 866.794 um
 (0.198 mm2).
 
 The eight SRAMs stand in one row, four facing pairs of 16.72 + 15 + 16.72 =
@@ -62,8 +63,8 @@ x = 17.334 um and ends 17.380 um from the east edge. In each pair the west
 SRAM is mirrored (MY) and the east one is not (R0), so their pins face each
 other across the pair's 15 um logic channel. SRAM r serves tile row r, west to
 east. The row's top lies 10 um under the strip's top, rounded down to the M4
-grid, so the SRAMs span y = 29.664 to 113.664 um. That leaves a south band of
-29.664 um for the port registers, the dispatcher, the output merge and, at the
+grid, so the SRAMs span y = 29.712 to 113.712 um. That leaves a south band of
+29.712 um for the port registers, the dispatcher, the output merge and, at the
 west end, the APB logic, and a band of 10.032 um between the SRAMs and tile
 row 0.
 
@@ -75,10 +76,27 @@ Their pitch is the largest whole number of M5 tracks that fits 216 gaps into
 W - 20 um, 20 tracks or 0.960 um, so they span 207.360 um, centred from
 x = 10.524 um.
 
-The 154 other pins lie on the west edge on M4 at 0.288 um (6 tracks). APB with
-``pclk``, both resets, ``scan_en`` and chains 32 and 33 sit in the strip's
+The 156 other pins lie on the west edge on M4 at 0.288 um (6 tracks). APB with
+``pclk``, both resets, ``scan_en`` and chains 32 to 34 sit in the strip's
 south band from y = 5 um. Each tile row's eight chain pins sit at
 the channel mouth under that row, row 0's in the band over the SRAMs. ``clk``
-sits in the middle of the channel between rows 3 and 4, at y = 490.188 um.
+sits in the middle of the channel between rows 3 and 4, at y = 490.236 um.
 The pin file, ``pda_top.pins.tcl``, is written by ``flow/pda_top/pins.tcl``
 into the floorplan's build folder.
+
+Clock tree
+==========
+
+The clock tree follows the plan of the specification (Clocking), and
+``flow/pda_top/clock.tcl`` builds it from the same geometry. Two buffers carry
+``clk`` from its pin along the channel between rows 3 and 4 to a root buffer in
+the middle of the central channel. The spine runs north and south in that
+channel. Each half, quarter and row tap stands halfway between what it drives,
+so all sixteen tile clock pins lie the same wire length from the root, and the
+tap of a row sits between the two tiles' clock pins, which face each other
+across the channel. A branch of repeaters, one per row pitch, runs south from
+the root into the 10 um band between the SRAMs and tile row 0, where the tree
+of the strip's registers starts. The registers of the sample and record
+channels, which stand between the tiles, get a tree of their own from the
+root. Delay buffers at the head of the spine or of either tree bring the
+registers to the tiles' insertion delay.

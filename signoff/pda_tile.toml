@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flip-flops for scan flip-flops and stitches the chains by placement"
 
+[[allow]]
+what = "constant_output"
+names = ["rec_data[29]", "rec_data[30]", "rec_data[31]"]
+reason = "bits 31 to 29 of every back-pointer record are 0 (specification, Records)"
+
 # Tile port budgets, derived from the top's channel registers (Tile port timing budgets).
 [[timing.port]]
 name = ["*"]

@@ -309,3 +309,87 @@ proc scan_stitch {chains args} {
     close $file
   }
 }
+
+# Net that drives the clock buffer or gate on a clock net, or the net itself at the root.
+proc scan_clock_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return [$net getName] }
+  set inst [$driver getInst]
+  foreach pin {A CLK} {
+    set input [$inst findITerm $pin]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [[$input getNet] getName] }
+  }
+  return [$net getName]
+}
+
+# After the tree: reorder each stitched chain so that neighbours share a clock leaf.
+# Neighbours on different leaves see the late and early derates on their split clock paths,
+# which fails hold on the direct QN to SI hop. Ends stay, so the chain keeps its length and parity.
+proc scan_reorder_by_clock {{report ""}} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set starts {}
+  foreach inst [scan_flops] {
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [scan_is_flop [$driver getInst]]} {
+      dict set next [[$driver getInst] getName] [$inst getName]
+    } else {
+      lappend starts $inst
+    }
+  }
+
+  set lines {}
+  set moved 0
+  foreach start $starts {
+    set chain [list $start]
+    set name [$start getName]
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain [$block findInst $name]
+    }
+    set in_port [[[$start findITerm SI] getNet] getName]
+    set driver [[[$start findITerm SI] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      foreach bterm [[[[$driver getInst] findITerm A] getNet] getBTerms] { set in_port [$bterm getName] }
+    }
+
+    set groups [dict create]
+    foreach inst [lrange $chain 1 end-1] {
+      set leaf [[$inst findITerm CLK] getNet]
+      dict lappend groups [scan_clock_parent $leaf] [$leaf getName] $inst
+    }
+    set order [list [lindex $chain 0]]
+    set leaves 0
+    dict for {parent members} $groups {
+      set by_leaf [dict create]
+      foreach {leaf inst} $members { dict lappend by_leaf $leaf $inst }
+      dict for {leaf insts} $by_leaf { lappend order {*}$insts }
+      incr leaves [dict size $by_leaf]
+    }
+    lappend order [lindex $chain end]
+
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set inst [lindex $order $position]
+      set source [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $source} {
+        $si disconnect
+        $si connect $source
+        incr moved
+      }
+    }
+    set position 0
+    foreach inst $order {
+      lappend lines [format "%s %d %s %d" $in_port $position [$inst getName] [expr {$position % 2}]]
+      incr position
+    }
+    utl::info FLW 913 "Chain from $in_port: [llength $order] flip-flops on $leaves clock leaves."
+  }
+  utl::info FLW 914 "Scan reorder: $moved scan inputs reconnected."
+  if {$report ne ""} {
+    set file [open $report w]
+    puts $file "# chain-start net, position, instance, inverted (1: the flop holds scan_in inverted)"
+    puts $file [join $lines "\n"]
+    close $file
+  }
+}

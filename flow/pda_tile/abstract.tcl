@@ -1,14 +1,14 @@
-# Timing view of the tile at one corner (CORNERS), and its abstract LEF
+# Timing view of the routed tile at one corner (CORNERS), and its abstract LEF
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/pda_tile.odb
 source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/pda_tile.spef
 
 set ::clock_tree_built 1
 set tile_mode abstract
 read_sdc $::env(TILE_SDC)
-estimate_parasitics -placement
 
 # The model holds the tree's insertion delay, counted from the clock pin.
 set_clock_latency -source 0 [all_clocks]

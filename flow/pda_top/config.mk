@@ -63,3 +63,26 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The top's registers are balanced to the tile's insertion delay from its slow
+# view, less a margin: a tile's clock-tree view reads about 40 ps more latency
+# than the routed tile, and a top balanced to the full figure misses hold.
+export TOP_TILE_LATENCY_MARGIN = 30
+export TOP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export TOP_TILE_SLOW_LIB
+export CTS_BUF_DISTANCE = 60
+
+# routing
+
+# finishing
+# The tile's layout is merged once the tile is routed. Until then its cell
+# stays empty in the GDS, as the SRAMs' do.
+TOP_TILE_GDS ?= $(TOP_TILE_BUILD)/final/pda_tile.gds
+ifneq ($(wildcard $(TOP_TILE_GDS)),)
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|pda_tile
+endif

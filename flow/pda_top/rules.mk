@@ -18,6 +18,8 @@ TOP_TILE_LEF ?= $(TOP_TILE_BUILD)/abstract/pda_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_TILE_BUILD)/abstract/pda_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_BUILD)/abstract/pda_tile_fast.lib
 TOP_TILE_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+TOP_TILE_STAMP ?= $(TOP_TILE_BUILD)/abstract/stage.done
+TOP_TILE_GDS ?= $(TOP_TILE_BUILD)/final/pda_tile.gds
 
 # The platform overwrites DONT_USE_CELLS, so the list is given here in full.
 # DFFHQx4 has no scan twin. SDFH stays usable so that repair may size scan flops.
@@ -25,15 +27,18 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 orfs_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   TOP_FILELIST=$(TOP_FILELIST) TOP_TILE_FILELIST=$(TOP_TILE_FILELIST) TOP_TILE_LEF=$(TOP_TILE_LEF) \
-  TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+  TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
   WORK_HOME=$(TOP_BUILD) OBJECTS_DIR=$(TOP_BUILD)/objects \
   RESULTS_DIR=$(TOP_BUILD)/$(1) LOG_DIR=$(TOP_BUILD)/$(1)/logs REPORTS_DIR=$(TOP_BUILD)/$(1)/reports \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top test-checks-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top power-sources-top pictures-top check-floorplan-top test-checks-top early-top early-top-synth clean-top
 synth-top: $(TOP_BUILD)/synth/stage.done
 floorplan-top: $(TOP_BUILD)/floorplan/stage.done
 place-top: $(TOP_BUILD)/place/stage.done
+cts-top: $(TOP_BUILD)/cts/stage.done
+route-top: $(TOP_BUILD)/route/stage.done
+final-top: $(TOP_BUILD)/final/stage.done
 
 # Synthesis needs no view of the tile, which stays a black box.
 $(TOP_BUILD)/synth/inputs.sha256: FORCE
@@ -48,7 +53,8 @@ $(TOP_BUILD)/synth/stage.done: $(TOP_BUILD)/synth/inputs.sha256
 	$(ROOT)/scripts/check_slvt top=$(@D)/pda_top.v | tee $(@D)/slvt.txt
 	$(call stage_end)
 
-$(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/stage.done FORCE
+# The floorplan is the first stage to read the tile's views, so a fresh clone builds them first.
+$(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/stage.done $(TOP_TILE_STAMP) FORCE
 	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_LIB) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/pins.tcl \
 	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(ROOT)/scripts/check_floorplan_top,\
 	  $(call config_section,$(TOP_CONFIG),floorplan))
@@ -80,6 +86,85 @@ $(TOP_BUILD)/place/stage.done: $(TOP_BUILD)/place/inputs.sha256
 	$(ROOT)/scripts/check_slvt top=$(@D)/pda_top.odb | tee $(@D)/slvt.txt
 	$(call stage_end)
 
+# Timing with the tree built, in each mode at both corners, into timing_MODE.txt
+define top_timing_reports
+	for mode in $(TOP_MODES); do \
+	  $(call orfs_top,$(1)) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl REPORT_PARASITICS=$(2) \
+	    REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null; \
+	  grep -v 'STA-1[12]1[12]' $(@D)/logs/timing_$$mode.log > $(@D)/timing_$$mode.txt; \
+	done
+endef
+
+$(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/stage.done FORCE
+	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC) $(TOP_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/report_tree.tcl,\
+	  $(call config_section,$(TOP_CONFIG),clock tree))
+
+$(TOP_BUILD)/cts/stage.done: $(TOP_BUILD)/cts/inputs.sha256
+	$(call stage_start)
+	cp $(TOP_BUILD)/place/pda_top.odb $(@D)/3_place.odb
+	cp $(TOP_BUILD)/place/pda_top.sdc $(@D)/3_place.sdc
+	$(call orfs_top,cts) run RUN_SCRIPT=$(TOP_FLOW)/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(call orfs_top,cts) do-4_cts
+	cp $(@D)/4_cts.odb $(@D)/pda_top.odb
+	$(call top_timing_reports,cts,placement)
+	$(call stage_end)
+
+# Repair at global route keeps 30 ps of setup in hand: sign-off measures the
+# port budgets from its own mean clock arrival, which moved the gating checks
+# behind s_axis_tvalid by 33 ps between the tree and its report.
+TOP_ROUTE_SETUP_MARGIN := 30
+
+# The router finds no access point on the tile abstract's 0.048 um pins, a width
+# that M4 does not take, so routing and all after it use a copy of the abstract
+# with each pin one wire wide. The tree-built top is read again with it from DEF.
+TOP_ROUTE_TILE_LEF := $(TOP_BUILD)/route/pda_tile.lef
+
+$(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/stage.done FORCE
+	$(call hash_inputs,$< $(TOP_LIB) $(TOP_TILE_LEF) $(TOP_FLOW)/tile_lef.py $(TOP_FLOW)/reload.tcl,\
+	  $(call config_section,$(TOP_CONFIG),routing) 'setup margin $(TOP_ROUTE_SETUP_MARGIN)')
+
+$(TOP_BUILD)/route/stage.done: $(TOP_BUILD)/route/inputs.sha256
+	$(call stage_start,$(TOP_BUILD)/cts/4_cts.odb $(TOP_BUILD)/cts/4_cts.sdc)
+	$(TOP_FLOW)/tile_lef.py $(TOP_TILE_LEF) $(TOP_ROUTE_TILE_LEF)
+	$(call orfs_top,route) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(@D)/4_cts.odb \
+	  DEF_FILE=$(@D)/4_cts.def RUN_LOG_NAME_STEM=4_cts_def > /dev/null
+	$(call orfs_top,route) TOP_TILE_LEF=$(TOP_ROUTE_TILE_LEF) run RUN_SCRIPT=$(TOP_FLOW)/reload.tcl \
+	  RUN_LOG_NAME_STEM=4_cts_reload > /dev/null
+	$(call orfs_top,route) TOP_TILE_LEF=$(TOP_ROUTE_TILE_LEF) SETUP_SLACK_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) do-route
+	cp $(@D)/5_route.odb $(@D)/pda_top.odb
+	$(call stage_end)
+
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/stage.done FORCE
+	$(call hash_inputs,$< $(TOP_LIB) $(TOP_FLOW)/report_tree.tcl $(wildcard $(TOP_TILE_GDS)),$(call config_section,$(TOP_CONFIG),finishing))
+
+$(TOP_BUILD)/final/stage.done: $(TOP_BUILD)/final/inputs.sha256
+	$(call stage_start,$(TOP_BUILD)/route/5_route.odb $(TOP_BUILD)/route/5_route.sdc)
+	$(call orfs_top,final) TOP_TILE_LEF=$(TOP_ROUTE_TILE_LEF) do-finish do-gds
+	cp $(@D)/6_final.odb $(@D)/pda_top.odb
+	cp $(@D)/6_final.gds $(@D)/pda_top.gds
+	$(TOP_FLOW)/power_sources.py $(TOP_BUILD)/floorplan/pda_top.bumps.toml $(ROOT)/signoff/pda_top.toml
+	$(call top_timing_reports,final,spef)
+	$(call stage_end)
+
+# Pictures of the placed and the finished top for the run records, by KLayout in batch mode
+TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef) $(TOP_TILE_LEF)
+top_picture = klayout -b -r $(TOP_FLOW)/picture.py -rd def_file=$(1) -rd lefs='$(TOP_PICTURE_LEFS)' \
+  -rd png=$(2) -rd width=$(3) -rd height=$(4)
+
+pictures-top: $(TOP_BUILD)/place/stage.done
+	mkdir -p $(ROOT)/runs/pictures
+	openroad -no_init -no_splash -exit <(echo 'read_db $(TOP_BUILD)/place/pda_top.odb; write_def $(TOP_BUILD)/place/pda_top.def') > /dev/null
+	$(call top_picture,$(TOP_BUILD)/place/pda_top.def,$(ROOT)/runs/pictures/pda_top_placed.png,300,1120)
+	if [ -f $(TOP_BUILD)/final/6_final.def ]; then \
+	  $(call top_picture,$(TOP_BUILD)/final/6_final.def,$(ROOT)/runs/pictures/pda_top_final.png,300,1120); \
+	fi
+
+# Bump feed points of the built floorplan into the sign-off configuration
+power-sources-top: $(TOP_BUILD)/floorplan/stage.done
+	$(TOP_FLOW)/power_sources.py $(TOP_BUILD)/floorplan/pda_top.bumps.toml $(ROOT)/signoff/pda_top.toml
+
 check-floorplan-top: $(TOP_BUILD)/floorplan/stage.done
 	$(ROOT)/scripts/check_floorplan_top $(TOP_BUILD)/floorplan/2_floorplan.odb
 
@@ -91,10 +176,23 @@ test-checks-top: $(TOP_BUILD)/floorplan/stage.done
 	  echo "check_floorplan_top passed a bad input"; exit 1; \
 	else grep FAIL $(TOP_BUILD)/expect_failure.log; echo "check_floorplan_top failed on its bad input, as it should"; fi
 
+# signoff reads the tile's three views or none. Until the typical one exists,
+# the early runs take the tile without views, and the paths through it go unjudged.
+TOP_EARLY_VIEWS = $(if $(wildcard $(TOP_TILE_BUILD)/abstract/pda_tile_typical.lib),,\
+  -D tile_views=$(TOP_BUILD)/no_tile_views -D tile_lef=$(TOP_BUILD)/no_tile_views/pda_tile.lef)
+
+define top_early
+	$(if $(TOP_EARLY_VIEWS),@echo "No typical view of the tile yet: the early run takes the tile without views.")
+	cd $(ROOT) && signoff run signoff/pda_top.toml --early $(1) --out $(2) $(TOP_EARLY_VIEWS) -j $(NUM_CORES)
+endef
+
 # Constraints and taps of the placed top, before the tree is built
 early-top: $(TOP_BUILD)/place/stage.done
-	cd $(ROOT) && signoff run signoff/pda_top.toml --early $(TOP_BUILD)/place/pda_top.odb \
-	  --out build/signoff_early/pda_top
+	$(call top_early,$(TOP_BUILD)/place/pda_top.odb,build/signoff_early/pda_top)
+
+# Constraints of the synthesized top alone, for CI, which doesn't place the top
+early-top-synth: $(TOP_BUILD)/synth/stage.done
+	$(call top_early,$(TOP_BUILD)/synth/pda_top.v,build/signoff_early/pda_top_synth)
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+pda_tile_cts_trial,2026-12-24,4e37745,tile,cts,194,0,8.6,,,,stock tree; 188.6 ps gating-check skew; 3636 hold buffers (2955 scan-input endpoints under margin)
+pda_tile_cts,2026-12-24,a1cc176,tile,cts,168.0,0,8.6,,,,chains regrouped by clock leaf; 340 hold buffers; placement parasitics
+pda_tile_grt,2026-12-24,a1cc176,tile,global route,139.6,0,10.0,0,,4566.95,19 hold buffers added; M2 44% M3 33%
+pda_top_place,2026-12-24,a1cc176,top,place,100.9,0,0.0,,,3785.3,35 chains (3149/3149/68); tile views from its clock tree; placement parasitics; 6.5% SLVT; uncommitted flow and SDC changes
+pda_top_cts,2026-12-24,a1cc176,top,cts,-19.8,-53.0,-2.5,,,4497.8,planned trunk and spine; registers balanced to tile insertion less 30 ps; misses are gating checks behind s_axis_tvalid; 5400 hold buffers
+pda_top_grt_try,2026-12-24,cad5e97,top,global route,,,,10259,,,stopped at extra iteration 11; M3 and M5 overflow over the tiles; tile pin copy one wire wide

@@ -1,0 +1,87 @@
+# Malkoha-PDA
+
+Malkoha-PDA is the hidden semi-Markov pulse detector array of a sequencer's
+primary-analysis chip. One block decodes one flow cell of 25 million
+zero-mode-waveguide wells at 100 frames per second: it takes baseline-corrected
+two-channel samples in overlapping 128-frame chunks on a 128-bit AXI4-Stream,
+decodes every well with a segment Viterbi over a gap state and four pulse
+states, and sends the pulse segments (start, width, base, signal sum) on a
+64-bit AXI4-Stream. It is sixteen hardened `pda_tile` instances under
+`pda_top`, with eight `fakeram_256x128` back-pointer SRAMs, on ASAP7 at
+1.0 GHz.
+
+![placed top](runs/pictures/pda_top_placed.png)
+
+The design is not signed off. The tile is routed to GDS and has a complete
+sign-off report with four open checks; the top has a clock tree on a placed
+layout, and its routing is open. The picture shows the placed top: sixteen
+tiles in two columns over the south strip with the eight SRAMs.
+
+## Targets and results
+
+Tile figures come from the sign-off run `pda_tile_full` (`signoff run
+signoff/pda_tile.toml`, every check) on the tile built from commit a1cc176
+with the flow of the landing commit. Top figures come from the flow's own
+reports of the run `pda_top_cts` (placement parasitics), because the top has
+no routed layout yet. Each run is in `runs/runs.csv` and has a record in
+`runs/`.
+
+| target | limit | tile | top |
+|---|---|---|---|
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +155.5 ps (sign-off, func) | -19.8 ps after the clock tree (open) |
+| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.9 ps (sign-off) | -2.5 ps after the clock tree (open) |
+| shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.16 ns / +6.9 ps (sign-off) | not timed after the tree |
+| port budgets: 400 ps in, 450 ps out, 4.5 ns APB | SDC as the limits say | tile budgets derived from the top (doc/timing_budget.rst) | early sign-off passes on the placed top |
+| clock skew, port registers | sign-off rules | 42 ps skew, port registers 8.5 ps from the mean, slew 23 ps | open |
+| tile outline 1.2 : 1 from 54% of the scan-swapped area | 1.2, 54% | core 97.092 x 80.730 um (1.203), 54.0% at the floorplan, 58.3% routed | |
+| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.474 x 866.794 um, channels 9.99 um, strip at 52% |
+| stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
+| routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no wire above M6 | not routed |
+| SLVT share | <= 25% | 20.3% placed | 6.5% placed |
+| static IR drop | tile 0.8%, top 2.2% | 0.436% (sign-off) | not run |
+| register file share of tile cell area | < 45% | 27.6% (1,040.8 of 3,774.8 um2, synthesis) | |
+| cells | planned 26,000 tile, 15,000 top | 24,023 synthesized (D = 12) | 19,683 own cells synthesized |
+| throughput | >= 2,800 new well-frames/us | | 2800.0 (`FIGURE new_well_frames_per_us`, top bench workload) |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| coverage | 90% lines and branches | 99.1% / 95.8% | 99.5% / 98.6% |
+| DRC | no class beyond a stock block's | 132 markers of M4.W.3 (open) | not run |
+| LVS | clean | pass (sign-off) | not run |
+
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification and floorplan (`spec.rst`), interface (`interface.rst`), timing budgets, floorplan sizes, integration notes, design review |
+| `rtl/` | SystemVerilog: `common/` (package and wrappers), `tile/`, `top/` |
+| `sim/` | the project's simulation model of `fakeram_256x128` |
+| `model/` | bit-exact Python reference model and the case generator |
+| `tests/cases/` | cases written by `model/gen_cases.py`, and bad inputs for the project's own checks |
+| `tb/` | tile and top testbenches, and the benches' open items (`tb/pending`) |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the Tcl flow library (`lib/`) and per-block settings and scripts |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the specification's locked limits and open items |
+| `runs/` | table of runs, run records, pictures and report excerpts |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
+Verilator, Python 3 and the ASAP7 kit of the flow. Only `SIGNOFF PASS` counts
+as signed off.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: model self-tests, case check, both benches with mutants under `signoff run --only lock,design,bench,mutants`, the tile flow through global placement, its floorplan check, and `signoff run --early` on both levels |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `make place-tile`, `make place-top` | synthesis, floorplan, scan swap, power grid and placement of one level |
+| `make signoff` | every level from a clean checkout to sign-off (open: stops after placement today) |
+
+The `build/` folder holds every result and is not committed.
+
+## Open items
+
+OPEN_ITEMS
