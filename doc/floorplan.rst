@@ -38,6 +38,11 @@ between rows      9.990       92.880 - 82.890
 north margin      10.000      fixed
 ================  ==========  =============================================
 
+The channels between tile rows and the margin over the top row carry no
+rows except in the central channel and the west and east margins, so that no
+logic stands where its nets could only cross a tile, which the top routes over
+on M7 alone.
+
 The array with its channels is 228.474 um wide and
 7 x 92.880 + 82.890 + 10 = 743.050 um tall above the strip.
 

@@ -25,11 +25,11 @@ The 188.6 ps that ``report_clock_skew`` gave is the clock-gating check. It
 runs from a flip-flop at 282.9 ps to the clock pin of a register-file gate at
 124.4 ps, and every gate sits that far up its own branch. The flip-flops
 themselves were close. Midway between early and late, their latency at SS was
-233 to 280 ps with a mean of 263 ps, and the 111 registers on port paths lay
-0 to 10 ps above that mean (2 ps below to 8 ps above at FF). The widest
-group was the table registers behind their 81 gates, at 47 ps. So sign-off's port-register
-rule of 30 ps was met, and ``-balance_levels`` built the same tree to the
-picosecond.
+233 to 280 ps with a mean of 263 ps, and the 111 registers on port paths lay 0
+to 10 ps above that mean (2 ps below to 8 ps above at FF). The widest group
+was the table registers behind their 81 gates, at 47 ps. So sign-off's
+port-register rule of 30 ps was met, and ``-balance_levels`` built the same
+tree to the picosecond.
 
 The hold buffers had another cause. Before repair, 3,072 endpoints were under
 the 10 ps margin. Of these, 2,955 were scan inputs, and 1,033 endpoints

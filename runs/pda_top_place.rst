@@ -66,3 +66,9 @@ without views, so the paths through it are not judged there.
 ``make early-top-synth`` runs the same checks on the synthesized netlist in
 37 s, also with ``SIGNOFF PARTIAL``. Run with the tile's views pointed at a
 missing folder, as in a fresh clone, it gives the same verdict.
+
+With the routed tile's three views in place, the early runs judge the paths
+through the tiles as well. On the placement with closed row channels
+``early-top`` gives ``SIGNOFF PARTIAL`` with 5 checks passed and 30,546 timed
+endpoints (54 s), and ``early-top-synth`` 4 checks passed and 17,808 endpoints
+(36 s), neither with a failure.

@@ -60,3 +60,32 @@ The floorplan now puts placement blockages over the channels between tile rows
 and over the top row, and leaves the central channel, the west and east
 margins and the strip open, so that no logic stands where its nets can only
 cross a tile. ``make route-top`` was started again from the floorplan with it.
+
+Second attempt
+==============
+
+The tile's views from its routed database came in during this run, with pins
+already one wire wide and an insertion delay of 191.8 to 246.8 ps at SS, so
+``make route-top`` rebuilt from the floorplan with them and with the channels
+between tile rows closed. Placement kept all of the channel logic in the
+central channel (setup +39.5 ps at SS, hold +0.1 ps at FF). The tree took 15
+delay buffers, since the strip's registers came out 152.8 ps late.
+
+Global routing did no better:
+
+.. code-block:: text
+
+   congestion-5.rpt: 11235 overflowing edges, 10294 of them at capacity 0
+
+The overflow now lies over the SRAM row and along the central channel between
+y = 100 and 300 um, where M5 to M7 are free over the SRAMs and M7 over the
+tiles. The router's capacity-0 edges in places where the upper layers are open
+are the open question. The run was stopped at the 6th extra iteration. No
+routed database or GDS exists.
+
+After the tree the SRAM clock pins hang on leaves 35 to 46 um away, since the
+channel around them is narrower without the row channels' cells. That of row
+6 arrives at 921 ps at SS, about 225 ps after the packer's registers, which
+leaves hold at FF at -143.7 ps (TNS -16,470 ps) on the SRAM write data. The
+leaf should be chosen by the arrival of the registers that feed the SRAM, not
+by distance.

@@ -5,3 +5,9 @@ pda_tile_grt,2026-12-24,a1cc176,tile,global route,139.6,0,10.0,0,,4566.95,19 hol
 pda_top_place,2026-12-24,a1cc176,top,place,100.9,0,0.0,,,3785.3,35 chains (3149/3149/68); tile views from its clock tree; placement parasitics; 6.5% SLVT; uncommitted flow and SDC changes
 pda_top_cts,2026-12-24,a1cc176,top,cts,-19.8,-53.0,-2.5,,,4497.8,planned trunk and spine; registers balanced to tile insertion less 30 ps; misses are gating checks behind s_axis_tvalid; 5400 hold buffers
 pda_top_grt_try,2026-12-24,cad5e97,top,global route,,,,10259,,,stopped at extra iteration 11; M3 and M5 overflow over the tiles; tile pin copy one wire wide
+pda_tile_route,2026-12-24,a1cc176,tile,detailed route,,,,0,0,,"seven passes from 10163 markers; 140600 um wire, 285117 vias; 57 min on four threads"
+pda_tile_signoff_1,2026-12-24,a1cc176,tile,sign-off,155.5,0,6.9,0,132,4536.4,"M4.W.3 on every pin (two-width pin shapes); structure: rec_data[31:29] constant; rtl: merged registers"
+pda_tile_signoff_2,2026-12-24,b2c66fd,tile,sign-off,155.5,0,6.9,0,0,4536.4,"pins cut to one width by eco.tcl; skew 42 ps; port registers 8.5 ps from mean; IR 0.436%; only rtl fails (merged registers)"
+pda_top_place_closed,2026-12-24,cad5e97,top,place,39.5,0,0.1,,,,routed tile views; channels between tile rows closed; 23101 cells; 6.6% SLVT
+pda_top_cts_closed,2026-12-24,cad5e97,top,cts,-7.5,-13.1,-143.7,,,,15 delay buffers; SRAM clock leaves 35-46 um away; hold repair stopped (RSZ-0064) on SRAM write data
+pda_top_grt_try2,2026-12-24,cad5e97,top,global route,,,,11235,,,stopped at extra iteration 6; capacity-0 edges over the SRAM row and the central channel
