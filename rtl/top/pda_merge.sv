@@ -44,16 +44,12 @@ module pda_merge
   logic [ROWS-1:0]                        request;
   logic [ROWS-1:0]                        pop;
 
-  always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      head[i] = queue[i][queue_read[i]];
-      filled[i] = queue_count[i] != '0;
-      at_marker[i] = filled[i] & head[i][34];
-      request[i] = filled[i] & !head[i][34];
-    end
-  end
-
   for (genvar i = 0; i < ROWS; i++) begin : gen_queue
+    assign head[i] = queue[i][queue_read[i]];
+    assign filled[i] = queue_count[i] != '0;
+    assign at_marker[i] = filled[i] & head[i][34];
+    assign request[i] = filled[i] & !head[i][34];
+
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : gen_entry
       logic        entry_clk;
       logic [34:0] entry;

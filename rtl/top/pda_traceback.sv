@@ -75,7 +75,7 @@ module pda_traceback
   end
 
   // Context ring
-  context_t ring [4];
+  context_t [3:0] ring;
   context_t issuing;
   logic     grant;
   logic     walking;
@@ -178,7 +178,11 @@ module pda_traceback
       case (state)
         IDLE: begin
           if (job_ready) begin
-            state <= desc_error[slot] ? MARK : WALK;
+            if (desc_error[slot]) begin
+              state <= MARK;
+            end else begin
+              state <= WALK;
+            end
           end
         end
         WALK: begin
