@@ -209,3 +209,25 @@ clean-tile:
 
 # ------------------------------------------------------------------------------
 -include $(ROOT)/flow/pda_top/rules.mk
+
+# ------------------------------------------------------------------------------
+# Own simulations
+.PHONY: sim-scan-tile sim-scan-top four-state
+sim-scan-tile: $(TILE_BUILD)/final/stage.done
+	$(ROOT)/scripts/sim_scan_shift $(TILE_BUILD)/final/pda_tile.odb tile --chains $(TILE_BUILD)/cts/scan_chains.txt --work $(ROOT)/build/dft/scan_shift_tile
+
+sim-scan-top: $(TOP_BUILD)/final/stage.done
+	$(ROOT)/scripts/sim_scan_shift $(TOP_BUILD)/final/pda_top.odb top --tile $(TILE_BUILD)/final/pda_tile.odb --tile-chains $(TILE_BUILD)/cts/scan_chains.txt \
+	  --work $(ROOT)/build/dft/scan_shift_top
+
+four-state:
+	$(ROOT)/scripts/sim_four_state tile --work $(ROOT)/build/dft/four_state_tile
+	$(ROOT)/scripts/sim_four_state top --work $(ROOT)/build/dft/four_state_top
+
+# Every level to GDS, then the sign-off command and the project's own checks.
+# The top stops at global routing today (runs/pda_top_route.rst).
+.PHONY: signoff
+signoff: final-tile final-top
+	cd $(ROOT) && signoff run signoff/pda_tile.toml -j $(NUM_CORES) --out build/signoff/pda_tile
+	cd $(ROOT) && signoff run signoff/pda_top.toml -j $(NUM_CORES) --out build/signoff/pda_top
+	$(MAKE) -f $(ROOT)/Makefile four-state sim-scan-tile sim-scan-top
