@@ -231,3 +231,23 @@ signoff: final-tile final-top
 	cd $(ROOT) && signoff run signoff/pda_tile.toml -j $(NUM_CORES) --out build/signoff/pda_tile
 	cd $(ROOT) && signoff run signoff/pda_top.toml -j $(NUM_CORES) --out build/signoff/pda_top
 	$(MAKE) -f $(ROOT)/Makefile four-state sim-scan-tile sim-scan-top
+
+# Hand-off views, one folder per level
+HANDOFF := $(ROOT)/build/handoff
+
+.PHONY: handoff handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+
+handoff-tile: $(TILE_BUILD)/abstract/stage.done $(TILE_BUILD)/final/stage.done
+	mkdir -p $(HANDOFF)/pda_tile
+	cp $(TILE_BUILD)/final/pda_tile.gds $(TILE_BUILD)/abstract/pda_tile.lef $(TILE_BUILD)/abstract/pda_tile_*.lib \
+	  $(TILE_BUILD)/abstract/pda_tile.v $(TILE_BUILD)/abstract/pda_tile.spef $(HANDOFF)/pda_tile/
+	cp $(ROOT)/constraints/pda_tile.func.sdc $(ROOT)/constraints/pda_tile.shift.sdc $(ROOT)/constraints/pda_tile.sdc \
+	  $(HANDOFF)/pda_tile/
+
+handoff-top: $(TOP_BUILD)/final/stage.done
+	mkdir -p $(HANDOFF)/pda_top
+	cp $(TOP_BUILD)/floorplan/pda_top.pins.tcl $(HANDOFF)/pda_top/
+	cp $(TOP_BUILD)/final/pda_top.gds $(TOP_BUILD)/final/pda_top.v $(TOP_BUILD)/final/pda_top.spef $(HANDOFF)/pda_top/
+	cp $(ROOT)/constraints/pda_top.func.sdc $(ROOT)/constraints/pda_top.shift.sdc $(ROOT)/constraints/pda_top.sdc \
+	  $(HANDOFF)/pda_top/

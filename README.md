@@ -13,15 +13,16 @@ states, and sends the pulse segments (start, width, base, signal sum) on a
 ![placed top](runs/pictures/pda_top_placed.png)
 
 The design is not signed off. The tile is routed to GDS and has a complete
-sign-off report with four open checks; the top has a clock tree on a placed
+sign-off report in which only the `rtl` check is open; the top has a clock tree on a placed
 layout, and its routing is open. The picture shows the placed top: sixteen
 tiles in two columns over the south strip with the eight SRAMs.
 
 ## Targets and results
 
-Tile figures come from the sign-off run `pda_tile_full` (`signoff run
-signoff/pda_tile.toml`, every check) on the tile built from commit a1cc176
-with the flow of the landing commit. Top figures come from the flow's own
+Tile figures come from the second full sign-off run (`signoff run
+signoff/pda_tile.toml --record`, every check, recorded in `runs/signoff.csv`)
+on the tile whose RTL is that of commit 191641c and whose flow is that of
+commit c615736 (`runs/pda_tile_signoff.rst`). Top figures come from the flow's own
 reports of the run `pda_top_cts` (placement parasitics), because the top has
 no routed layout yet. Each run is in `runs/runs.csv` and has a record in
 `runs/`.
@@ -37,14 +38,14 @@ no routed layout yet. Each run is in `runs/runs.csv` and has a record in
 | top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.474 x 866.794 um, channels 9.99 um, strip at 52% |
 | stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
 | routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no wire above M6 | not routed |
-| SLVT share | <= 25% | 20.3% placed | 6.5% placed |
+| SLVT share | <= 25% | 19.2% routed | 6.5% placed |
 | static IR drop | tile 0.8%, top 2.2% | 0.436% (sign-off) | not run |
 | register file share of tile cell area | < 45% | 27.6% (1,040.8 of 3,774.8 um2, synthesis) | |
 | cells | planned 26,000 tile, 15,000 top | 24,023 synthesized (D = 12) | 19,683 own cells synthesized |
 | throughput | >= 2,800 new well-frames/us | | 2800.0 (`FIGURE new_well_frames_per_us`, top bench workload) |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
 | coverage | 90% lines and branches | 99.1% / 95.8% | 99.5% / 98.6% |
-| DRC | no class beyond a stock block's | 132 markers of M4.W.3 (open) | not run |
+| DRC | no class beyond a stock block's | no marker outside the stock rules (132 M4.W.3 markers of the first run fixed) | not run |
 | LVS | clean | pass (sign-off) | not run |
 
 
@@ -78,10 +79,32 @@ as signed off.
 | `bash .ci/run` | the test command: model self-tests, case check, both benches with mutants under `signoff run --only lock,design,bench,mutants`, the tile flow through global placement, its floorplan check, and `signoff run --early` on both levels |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan swap, power grid and placement of one level |
-| `make signoff` | every level from a clean checkout to sign-off (open: stops after placement today) |
+| `make route-tile`, `make final-tile`, `make abstract-tile` | the tile's clock tree, routing, GDS and timing views |
+| `make four-state`, `make sim-scan-tile` | the project's four-state and scan shift simulations |
+| `make handoff` | copies the hand-off views into `build/handoff/` (the tile's only, today) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own simulations; it stops at the top's global routing today |
 
 The `build/` folder holds every result and is not committed.
 
 ## Open items
 
-OPEN_ITEMS
+Every miss stands in `signoff/pending` with its figure. In short:
+
+- **Top routing.** Global routing of the top overflowed (about 10,000 edges)
+  over the tiles and the SRAM row in both attempts and was stopped
+  (`runs/pda_top_route.rst`). So the top has no GDS, no hand-off views of its
+  own and no full sign-off run, and its layout checks stand open.
+- **Top timing at the clock tree.** Setup -19.8 ps at SS on three clock-gating
+  checks behind `s_axis_tvalid`, hold -2.5 ps at FF, with placement
+  parasitics (`runs/pda_top_cts.rst`).
+- **Tile `rtl` check.** Synthesis merged equal per-lane select registers, so
+  1,153 of 5,686 next states have no partner in the RTL comparison. `equiv`
+  and `gatesim` pass. Every other check of the tile passes
+  (`runs/pda_tile_signoff.rst`).
+- **Own checks not yet written:** flat timing across both levels, and the
+  project's own clock skew and insertion report. The scan shift simulation has
+  run on the placed top but not on a routed one.
+- **RTL freeze** is not declared, so coverage is not yet in CI.
+- The surviving mutants (tile 1 of 30, top 1 of 30 and 1 of 20) are believed
+  equivalent but not proved: a `Qs` saturation that no input reaches, and two
+  top branches whose conditions cannot both hold.
