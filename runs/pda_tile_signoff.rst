@@ -1,9 +1,9 @@
-=================
+==============
 Tile: sign-off
-=================
+==============
 
-Both runs were full runs of ``signoff run signoff/pda_tile.toml -j 4`` on the
-finished tile, each taking 9 to 12 minutes.
+Three full runs of ``signoff run signoff/pda_tile.toml -j 4`` judged the
+finished tile, each in 9 to 12 minutes.
 
 First run
 =========
@@ -33,6 +33,8 @@ no partner, and 1,153 next states that depend on them can't be compared.
 ``equiv`` (final netlist against the synthesised one) and ``gatesim`` (the
 bench on both netlists) pass. The row stays in ``signoff/pending`` until a new
 synthesis keeps the per-lane select registers apart, which needs a new layout.
+A third run with that row in place ended ``SIGNOFF OPEN`` with 26 checks
+passed and ``rtl`` open, and its figures matched the recorded ones.
 
 ==============================  ==========  ==========  ==========
 figure                          SS          TT          FF

@@ -11,3 +11,4 @@ pda_tile_signoff_2,2026-12-24,b2c66fd,tile,sign-off,155.5,0,6.9,0,0,4536.4,"pins
 pda_top_place_closed,2026-12-24,cad5e97,top,place,39.5,0,0.1,,,,routed tile views; channels between tile rows closed; 23101 cells; 6.6% SLVT
 pda_top_cts_closed,2026-12-24,cad5e97,top,cts,-7.5,-13.1,-143.7,,,,15 delay buffers; SRAM clock leaves 35-46 um away; hold repair stopped (RSZ-0064) on SRAM write data
 pda_top_grt_try2,2026-12-24,cad5e97,top,global route,,,,11235,,,stopped at extra iteration 6; capacity-0 edges over the SRAM row and the central channel
+pda_tile_signoff_3,2026-12-24,b2c66fd,tile,sign-off,155.5,0,6.9,0,0,4536.4,"SIGNOFF OPEN: 26 passed, rtl open (signoff/pending)"
