@@ -22,14 +22,14 @@ tiles in two columns over the south strip with the eight SRAMs.
 Tile figures come from the second full sign-off run (`signoff run
 signoff/pda_tile.toml --record`, every check, recorded in `runs/signoff.csv`)
 on the tile whose RTL is that of commit 191641c and whose flow is that of
-commit c615736 (`runs/pda_tile_signoff.rst`). Top figures come from the flow's own
+commit b2c66fd (`runs/pda_tile_signoff.rst`). Top figures come from the flow's own
 reports of the run `pda_top_cts` (placement parasitics), because the top has
 no routed layout yet. Each run is in `runs/runs.csv` and has a record in
 `runs/`.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +155.5 ps (sign-off, func) | -19.8 ps after the clock tree (open) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +155.5 ps (sign-off, func) | +100.9 ps placed, -19.8 ps after the clock tree (open) |
 | hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.9 ps (sign-off) | -2.5 ps after the clock tree (open) |
 | shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.16 ns / +6.9 ps (sign-off) | not timed after the tree |
 | port budgets: 400 ps in, 450 ps out, 4.5 ns APB | SDC as the limits say | tile budgets derived from the top (doc/timing_budget.rst) | early sign-off passes on the placed top |
