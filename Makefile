@@ -63,7 +63,7 @@ route-tile: $(TILE_BUILD)/route/stage.done
 final-tile: $(TILE_BUILD)/final/stage.done
 
 $(TILE_BUILD)/synth/inputs.sha256: FORCE
-	$(call hash_inputs,$(TILE_RTL) $(TILE_SDC),$(call config_section,$(TILE_CONFIG),design) \
+	$(call hash_inputs,$(TILE_RTL) $(TILE_SDC) $(TILE_FLOW)/synth.tcl,$(call config_section,$(TILE_CONFIG),design) \
 	  $(call config_section,$(TILE_CONFIG),libraries and corners) \
 	  $(call config_section,$(TILE_CONFIG),synthesis) '$(TILE_DONT_USE)')
 
@@ -126,7 +126,7 @@ $(TILE_BUILD)/cts/stage.done: $(TILE_BUILD)/cts/inputs.sha256
 TILE_VIEW_CORNERS := slow typical fast
 
 $(TILE_BUILD)/abstract/inputs.sha256: $(TILE_BUILD)/final/stage.done FORCE
-	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/abstract.tcl,$(TILE_VIEW_CORNERS))
+	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/abstract.tcl $(TILE_FLOW)/abstract_lef.py,$(TILE_VIEW_CORNERS))
 
 $(TILE_BUILD)/abstract/stage.done: $(TILE_BUILD)/abstract/inputs.sha256
 	$(call stage_start)
@@ -137,6 +137,7 @@ $(TILE_BUILD)/abstract/stage.done: $(TILE_BUILD)/abstract/inputs.sha256
 	  test -s $(@D)/pda_tile_$$corner.lib; \
 	done
 	test -s $(@D)/pda_tile.lef
+	$(TILE_FLOW)/abstract_lef.py $(TILE_BUILD)/final/6_final.def $(@D)/pda_tile.lef
 	$(call stage_end)
 
 $(TILE_BUILD)/route/inputs.sha256: $(TILE_BUILD)/cts/stage.done FORCE
@@ -197,6 +198,8 @@ test-checks: $(TILE_BUILD)/place/stage.done
 	$(call expect_failure,unmatched,$(tile_check) CHECK_SDC=$(ROOT)/tests/cases/flow_unmatched.sdc RUN_LOG_NAME_STEM=unmatched)
 	$(call expect_failure,unconstrained,$(tile_check) CHECK_SDC=$(ROOT)/tests/cases/flow_unconstrained.sdc \
 	  RUN_LOG_NAME_STEM=unconstrained)
+	$(call expect_failure,abstract_lef,$(TILE_FLOW)/abstract_lef.py $(ROOT)/tests/cases/flow_tile_m6.def /dev/null)
+	$(call expect_failure,flat_timing,$(ROOT)/scripts/flat_timing --judge --work $(ROOT)/tests/cases/flow_flat_bad)
 	for fault in supply placement; do \
 	  BREAK_FROM=$(TILE_BUILD)/place/pda_tile.odb BREAK_WHAT=$$fault BREAK_TO=$(TILE_BUILD)/checks/$$fault.odb \
 	    openroad -no_init -no_splash -exit $(ROOT)/tests/cases/flow_break_placed.tcl > /dev/null; \
@@ -224,13 +227,57 @@ four-state:
 	$(ROOT)/scripts/sim_four_state tile --work $(ROOT)/build/dft/four_state_tile
 	$(ROOT)/scripts/sim_four_state top --work $(ROOT)/build/dft/four_state_top
 
+# Clock skew and insertion delay of each routed level at the slow and fast
+# corners, one corner a session, into build/clocks/LEVEL_CORNER.txt
+CLOCKS := $(ROOT)/build/clocks
+
+.PHONY: clock-report clock-report-tile clock-report-top
+clock-report: clock-report-tile clock-report-top
+
+clock-report-tile: $(TILE_BUILD)/final/stage.done
+	mkdir -p $(CLOCKS)
+	for corner in slow fast; do \
+	  $(call orfs_tile,final) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CORNERS=$$corner CLOCK_LEVEL=pda_tile \
+	    CLOCK_ODB=$(TILE_BUILD)/final/pda_tile.odb CLOCK_SPEF=$(TILE_BUILD)/final/pda_tile.spef \
+	    CLOCK_SDC=$(ROOT)/constraints/pda_tile.func.sdc CLOCK_OUT=$(CLOCKS)/pda_tile_$$corner.txt \
+	    LOG_DIR=$(CLOCKS)/logs RUN_LOG_NAME_STEM=pda_tile_$$corner > /dev/null; \
+	  cat $(CLOCKS)/pda_tile_$$corner.txt; \
+	done
+
+clock-report-top: $(TOP_BUILD)/final/stage.done
+	mkdir -p $(CLOCKS)
+	for corner in slow fast; do \
+	  $(call orfs_top,final) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CORNERS=$$corner CLOCK_LEVEL=pda_top \
+	    CLOCK_ODB=$(TOP_BUILD)/final/pda_top.odb CLOCK_SPEF=$(TOP_BUILD)/final/6_final.spef \
+	    CLOCK_SDC=$(ROOT)/constraints/pda_top.func.sdc CLOCK_OUT=$(CLOCKS)/pda_top_$$corner.txt \
+	    CLOCK_TILE_VIEW=$(TOP_TILE_BUILD)/abstract/pda_tile_$$corner.lib \
+	    LOG_DIR=$(CLOCKS)/logs RUN_LOG_NAME_STEM=pda_top_$$corner > /dev/null; \
+	  cat $(CLOCKS)/pda_top_$$corner.txt; \
+	done
+
+# Flat timing across both levels' final netlists and SPEF, both modes at the
+# slow and fast corners, into build/flat
+FLAT := $(ROOT)/build/flat
+
+.PHONY: flat-timing
+flat-timing: $(TOP_BUILD)/final/stage.done $(TILE_BUILD)/final/stage.done
+	mkdir -p $(FLAT)
+	for corner in SLOW FAST; do \
+	  $(call orfs_top,final) print-$${corner}_LIB_FILES | sed -n "s/^$${corner}_LIB_FILES: //p" | tr ' ' '\n' \
+	    | grep -v '^$$' | grep -v pda_tile > $(FLAT)/$$corner.libs; \
+	  test -s $(FLAT)/$$corner.libs; \
+	done
+	$(ROOT)/scripts/flat_timing --work $(FLAT) --libs-slow $(FLAT)/SLOW.libs --libs-fast $(FLAT)/FAST.libs \
+	  --top-v $(TOP_BUILD)/final/6_final.v --top-spef $(TOP_BUILD)/final/6_final.spef \
+	  --tile-v $(TILE_BUILD)/final/pda_tile.v --tile-spef $(TILE_BUILD)/final/pda_tile.spef | tee $(FLAT)/verdict.txt
+
 # Every level to GDS, then the sign-off command and the project's own checks.
 # The top stops at global routing today (runs/pda_top_route.rst).
 .PHONY: signoff
 signoff: final-tile final-top
 	cd $(ROOT) && signoff run signoff/pda_tile.toml -j $(NUM_CORES) --out build/signoff/pda_tile
 	cd $(ROOT) && signoff run signoff/pda_top.toml -j $(NUM_CORES) --out build/signoff/pda_top
-	$(MAKE) -f $(ROOT)/Makefile four-state sim-scan-tile sim-scan-top
+	$(MAKE) -f $(ROOT)/Makefile four-state sim-scan-tile sim-scan-top clock-report flat-timing
 
 # Hand-off views, one folder per level
 HANDOFF := $(ROOT)/build/handoff

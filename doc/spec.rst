@@ -360,7 +360,8 @@ strip south band  port registers, dispatcher and output merge under the
                   stream pins, APB logic at the west end
 pins              streams on the south edge in the chunk buffer's order; APB,
                   clocks, resets and scan on the west edge
-layers            tile signals M1 to M6; top signals M1 to M7; M8 and M9 power
+layers            tile M1 to M6, its signals on M2 to M5 and M6 for its supply
+                  straps and pins only; top signals M1 to M7; M8 and M9 power
 ================  ============================================================
 
 Tile row 0 is the southern row. Tile ``u_tile_t`` sits in row ``t / 2`` and

@@ -2,12 +2,10 @@ include = "signoff/pda_top.limits.toml"
 design = "designs/pda_top.json"
 
 # The tile's views come from its own flow, and -D points them elsewhere while it is built.
-# The top is routed with a copy of the tile's abstract whose pins are one M4 wire wide
-# (flow/pda_top/tile_lef.py), so the layout's LEF is that copy.
 [vars]
 tile_views = "build/pda_tile/abstract"
 tile_gds = "build/pda_tile/final/pda_tile.gds"
-tile_lef = "build/pda_top/route/pda_tile.lef"
+tile_lef = "build/pda_tile/abstract/pda_tile.lef"
 
 [files]
 synth = "build/pda_top/synth/pda_top.v"

@@ -67,7 +67,8 @@ proc place_edge_pin {name edge layer position} {
   set track [nearest_track [edge_tracks $layer $edge] $position]
   set depth 0.2
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  set thickness [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+  # One minimum width: the deck forbids an even multiple of it on M4 (M4.W.3).
+  set thickness [expr {double([$tech_layer getWidth]) / $dbu}]
   switch -- $edge {
     east  { set location [list [expr {double([$die xMax]) / $dbu - $depth / 2}] $track]; set size [list $depth $thickness] }
     west  { set location [list [expr {double([$die xMin]) / $dbu + $depth / 2}] $track]; set size [list $depth $thickness] }

@@ -26,6 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(TILE_FLOW)/synth.tcl
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
@@ -39,7 +40,10 @@ export TILE_UTILIZATION = 54
 export TILE_ASPECT = 1.2
 export TILE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Signals stay on M5 and below; M6 carries only the supply straps, which are
+# the tile's supply pins. The top's global router blocks the layer above a
+# block's highest obstruction, so an M6 obstruction would close M7 over the tile.
+export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -49,6 +53,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/connect.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the tile reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 20
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

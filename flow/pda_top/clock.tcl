@@ -153,7 +153,7 @@ foreach {group clock} {strip clk channels clk_channels} {
   dict set groups $group $pins
 }
 
-# SRAM clock pins onto the nearest leaf of the strip's tree, past no clock gate
+# Whether a clock net hangs below the root through buffers only, past no clock gate
 proc ungated {net root} {
   while {$net ne $root} {
     set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -165,27 +165,60 @@ proc ungated {net root} {
   return 1
 }
 
-set leaves {}
+# Each SRAM's clock pin goes on the leaf, among those within reach, whose
+# arrival is nearest the mean arrival of the registers that feed the SRAM: the
+# nearest leaf alone clocked one SRAM 225 ps after its write data's registers,
+# a hold miss of 144 ps at FF.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves [dict create]
 set root_net [get_nets [$branch getName]]
 foreach name [dict get $groups strip] {
-  set net [get_nets -of_objects [get_pins $name]]
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
   if {[ungated $net $root_net]} {
-    lappend leaves [list [[sta::sta_to_db_pin [get_pins $name]] getNet] {*}[pin_center [get_pins $name]]]
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves $db_net [list [get_property $pin arrival_max_rise] {*}[pin_center $pin]]
   }
 }
+set sram_reach 60.0
 foreach pin $sram_pins {
   lassign [pin_center $pin] x y
-  set best_distance 1e9
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
+  set sram [get_cells -of_objects $pin]
+  set feeding [get_pins -of_objects [all_fanin -to [get_pins -of_objects $sram -filter "direction == input && name != clk"] \
+    -startpoints_only -only_cells] -filter "is_register_clock"]
+  if {![llength $feeding]} {
+    utl::error FLW 956 "No register feeds [get_full_name $sram]."
+  }
+  set target [mean_arrival $feeding]
+  set best ""
+  set best_cost 1e9
+  set nearest_distance 1e9
+  dict for {net sinks} $leaves {
+    set distance 1e9
+    set arrival 0.0
+    foreach sink $sinks {
+      lassign $sink sink_arrival sink_x sink_y
+      set arrival [expr {$arrival + $sink_arrival / [llength $sinks]}]
+      set distance [expr {min($distance, abs($sink_x - $x) + abs($sink_y - $y))}]
+    }
+    set nearest_distance [expr {min($nearest_distance, $distance)}]
+    if {$distance > $sram_reach} continue
+    set cost [expr {abs($arrival - $target)}]
+    if {$cost < $best_cost} {
       set best $net
+      set best_cost $cost
       set best_distance $distance
+      set best_arrival $arrival
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 957 [format "No clock leaf within %.0f um of %s; the nearest is %.1f um away." \
+      $sram_reach [get_full_name $pin] $nearest_distance]
+  }
   [sta::sta_to_db_pin $pin] connect $best
-  utl::info FLW 951 [format "%s on %s, beside a register %.1f um away." [get_full_name $pin] [$best getName] $best_distance]
+  utl::info FLW 951 [format "%s on %s, %.1f um away: leaf at %.1f ps, its %d feeding registers at %.1f ps." \
+    [get_full_name $pin] [$best getName] $best_distance $best_arrival [llength $feeding] $target]
 }
 delete_clock -all
 detailed_placement

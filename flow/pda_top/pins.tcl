@@ -45,13 +45,14 @@ set south_pitch [top_snap [expr {($die_width - 2 * $::top_channel) / ($count - 1
 set south_x0 [expr {0.012 + [top_snap [expr {($die_width - ($count - 1) * $south_pitch) / 2}] 0.048 down]}]
 set west_pitch 0.288
 
-# Pins are 0.2 um deep and two wires wide, centred on the M5 and M4 tracks.
+# Pins are 0.2 um deep and one minimum width wide, centred on the M5 and M4 tracks:
+# the deck forbids an even multiple of the minimum width on M4 (M4.W.3).
 set file_name $::env(RESULTS_DIR)/pda_top.pins.tcl
 set out [open $file_name w]
 puts $out "# pda_top pin file, written by flow/pda_top/pins.tcl"
 puts $out [format "# south edge: %d pins, %.3f um apart, from x = %.3f um" $count $south_pitch $south_x0]
 foreach pin $south {
-  puts $out [format "place_pin -pin_name %s -layer M5 -location {%.3f 0.100} -pin_size {0.048 0.200} -force_to_die_boundary" \
+  puts $out [format "place_pin -pin_name %s -layer M5 -location {%.3f 0.100} -pin_size {0.024 0.200} -force_to_die_boundary" \
     $pin $south_x0]
   set south_x0 [expr {$south_x0 + $south_pitch}]
 }
@@ -59,7 +60,7 @@ foreach pin $south {
 proc west_group {out pins center pitch} {
   set y [expr {0.012 + [top_snap [expr {$center - ([llength $pins] - 1) * $pitch / 2}] 0.048 down]}]
   foreach pin $pins {
-    puts $out [format "place_pin -pin_name %s -layer M4 -location {0.100 %.3f} -pin_size {0.200 0.048} -force_to_die_boundary" $pin $y]
+    puts $out [format "place_pin -pin_name %s -layer M4 -location {0.100 %.3f} -pin_size {0.200 0.024} -force_to_die_boundary" $pin $y]
     set y [expr {$y + $pitch}]
   }
 }

@@ -114,23 +114,13 @@ $(TOP_BUILD)/cts/stage.done: $(TOP_BUILD)/cts/inputs.sha256
 # behind s_axis_tvalid by 33 ps between the tree and its report.
 TOP_ROUTE_SETUP_MARGIN := 30
 
-# The router finds no access point on the tile abstract's 0.048 um pins, a width
-# that M4 does not take, so routing and all after it use a copy of the abstract
-# with each pin one wire wide. The tree-built top is read again with it from DEF.
-TOP_ROUTE_TILE_LEF := $(TOP_BUILD)/route/pda_tile.lef
-
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_LIB) $(TOP_TILE_LEF) $(TOP_FLOW)/tile_lef.py $(TOP_FLOW)/reload.tcl,\
+	$(call hash_inputs,$< $(TOP_LIB) $(TOP_TILE_LEF),\
 	  $(call config_section,$(TOP_CONFIG),routing) 'setup margin $(TOP_ROUTE_SETUP_MARGIN)')
 
 $(TOP_BUILD)/route/stage.done: $(TOP_BUILD)/route/inputs.sha256
 	$(call stage_start,$(TOP_BUILD)/cts/4_cts.odb $(TOP_BUILD)/cts/4_cts.sdc)
-	$(TOP_FLOW)/tile_lef.py $(TOP_TILE_LEF) $(TOP_ROUTE_TILE_LEF)
-	$(call orfs_top,route) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$(@D)/4_cts.odb \
-	  DEF_FILE=$(@D)/4_cts.def RUN_LOG_NAME_STEM=4_cts_def > /dev/null
-	$(call orfs_top,route) TOP_TILE_LEF=$(TOP_ROUTE_TILE_LEF) run RUN_SCRIPT=$(TOP_FLOW)/reload.tcl \
-	  RUN_LOG_NAME_STEM=4_cts_reload > /dev/null
-	$(call orfs_top,route) TOP_TILE_LEF=$(TOP_ROUTE_TILE_LEF) SETUP_SLACK_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) do-route
+	$(call orfs_top,route) SETUP_SLACK_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) do-route
 	cp $(@D)/5_route.odb $(@D)/pda_top.odb
 	$(call stage_end)
 
@@ -139,7 +129,7 @@ $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/stage.done FORCE
 
 $(TOP_BUILD)/final/stage.done: $(TOP_BUILD)/final/inputs.sha256
 	$(call stage_start,$(TOP_BUILD)/route/5_route.odb $(TOP_BUILD)/route/5_route.sdc)
-	$(call orfs_top,final) TOP_TILE_LEF=$(TOP_ROUTE_TILE_LEF) do-finish do-gds
+	$(call orfs_top,final) do-finish do-gds
 	cp $(@D)/6_final.odb $(@D)/pda_top.odb
 	cp $(@D)/6_final.gds $(@D)/pda_top.gds
 	$(TOP_FLOW)/power_sources.py $(TOP_BUILD)/floorplan/pda_top.bumps.toml $(ROOT)/signoff/pda_top.toml

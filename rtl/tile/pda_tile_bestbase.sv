@@ -59,12 +59,6 @@ module pda_tile_bestbase
 
   // running best base
   logic signed [SCORE_BITS-1:0]  best_q;
-  logic                          best_pulse_q;
-  logic                          best_qgap_q;
-  logic signed [STEP_BITS-1:0]   best_final_step_q;
-  logic signed [SCORE_BITS:0]    best_final_q_q;
-  logic [1:0]                    best_base_q;
-  logic [DUR_BITS-1:0]           best_dur_q;
 
   always_comb begin
     base = '0;
@@ -85,16 +79,11 @@ module pda_tile_bestbase
   always_ff @(posedge clk) begin
     if (take) begin
       best_q <= best_score;
-      best_pulse_q <= pulse_wins;
-      best_qgap_q <= queue_gap;
-      best_final_step_q <= step_if_taken;
-      best_final_q_q <= q_if_taken;
-      best_base_q <= base;
-      best_dur_q <= best_dur_minus_one;
     end
   end
 
-  // frame result, used after base 3
+  // frame result, used after base 3: the fields of the running best, which
+  // hold while no later base is taken
   always_ff @(posedge clk) begin
     final_gap <= gap_q;
     final_gap_dur <= gap_dur_q;
@@ -105,13 +94,6 @@ module pda_tile_bestbase
       final_q <= q_if_taken;
       final_base <= base;
       final_width <= best_dur_minus_one;
-    end else begin
-      final_pulse <= best_pulse_q;
-      final_qgap <= best_qgap_q;
-      final_step <= best_final_step_q;
-      final_q <= best_final_q_q;
-      final_base <= best_base_q;
-      final_width <= best_dur_q;
     end
   end
 

@@ -35,7 +35,6 @@ module pda_tile_record
   logic [D-1:0] width_onehot;
   logic         in_chunk;
   logic [D-1:0] new_row;
-  logic [D-1:0] best_row_q;
   logic [D-1:0] final_row_q;
 
   always_comb begin
@@ -56,13 +55,11 @@ module pda_tile_record
     end
   end
 
-  // running best base, as in the best-base select
+  // start row of the running best base, held while no later base is taken,
+  // as in the best-base select
   always_ff @(posedge clk) begin
     if (take) begin
-      best_row_q <= new_row;
       final_row_q <= new_row;
-    end else begin
-      final_row_q <= best_row_q;
     end
   end
 
