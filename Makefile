@@ -292,9 +292,12 @@ handoff-tile: $(TILE_BUILD)/abstract/stage.done $(TILE_BUILD)/final/stage.done
 	cp $(ROOT)/constraints/pda_tile.func.sdc $(ROOT)/constraints/pda_tile.shift.sdc $(ROOT)/constraints/pda_tile.sdc \
 	  $(HANDOFF)/pda_tile/
 
-handoff-top: $(TOP_BUILD)/final/stage.done
+handoff-top: $(TOP_BUILD)/abstract/stage.done $(TOP_BUILD)/final/stage.done
 	mkdir -p $(HANDOFF)/pda_top
 	cp $(TOP_BUILD)/floorplan/pda_top.pins.tcl $(HANDOFF)/pda_top/
-	cp $(TOP_BUILD)/final/pda_top.gds $(TOP_BUILD)/final/pda_top.v $(TOP_BUILD)/final/pda_top.spef $(HANDOFF)/pda_top/
+	cp $(TOP_BUILD)/final/pda_top.gds $(TOP_BUILD)/abstract/pda_top.lef $(TOP_BUILD)/abstract/pda_top_*.lib \
+	  $(HANDOFF)/pda_top/
+	cp $(TOP_BUILD)/final/6_final.v $(HANDOFF)/pda_top/pda_top.v
+	cp $(TOP_BUILD)/final/6_final.spef $(HANDOFF)/pda_top/pda_top.spef
 	cp $(ROOT)/constraints/pda_top.func.sdc $(ROOT)/constraints/pda_top.shift.sdc $(ROOT)/constraints/pda_top.sdc \
 	  $(HANDOFF)/pda_top/

@@ -35,7 +35,10 @@ if {$top_mode eq "func"} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views leave the driver out: write_timing_model would count it into every arc.
+if {![info exists top_views] || !$top_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # chunk and segment streams, clk

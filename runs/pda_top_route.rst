@@ -22,11 +22,10 @@ whichever pin that is, as long as it is 0.048 um wide. ASAP7's M4 takes 0.024,
 wide. With the pins cut to the 0.024 um wire on their tracks, inside the
 tile's own pin metal, every pin has access.
 
-The route stage now writes such a copy of the abstract
-(``flow/pda_top/tile_lef.py``), reads the tree-built top again from DEF with
-it (``flow/pda_top/reload.tcl``), and routes and finishes with it. The sign-off
-configuration names the copy as the tile's LEF. The tile's own pins should be
-one wire wide, which is a change to the tile's pin placement.
+The route stage then wrote such a copy of the abstract, read the tree-built
+top again from DEF with it, and routed with it. Since the third attempt the
+pins of both levels are drawn one minimum width wide (``place_edge_pin`` in
+``flow/lib/floorplan.tcl`` and the top's pin file), and the copy is gone.
 
 Congestion over the tiles
 =========================
@@ -89,3 +88,62 @@ channel around them is narrower without the row channels' cells. That of row
 leaves hold at FF at -143.7 ps (TNS -16,470 ps) on the SRAM write data. The
 leaf should be chosen by the arrival of the registers that feed the SRAM, not
 by distance.
+
+Cause: the router closes the layer above a block's obstruction
+================================================================
+
+The capacity-0 edges lay over the tiles on M7, which the tile does not use.
+Three short runs of the global router alone on the tree-built top of the
+second attempt (``global_route -allow_congestion``, layer adjustment 0.25,
+M2 to M7) settled it:
+
+* With the 533 signal nets that cross y = 300 um only, M7 carried 13.8 mm and
+  M3, which the tile blocks, carried the rest with 1,340 overflowing edges.
+* Twenty straight nets from the south to the north edge, across a tile
+  column, with the supply grid removed: all went on M5 with 21,584
+  overflowing edges, and none on M7.
+* The same twenty nets with the tile's LEF obstruction cut to M1-M5: all went
+  on M7 and nothing overflowed; M7's resource rose from 1.30 to 3.65 million.
+  Cut to M1-M4, M5 was closed over the tiles instead.
+
+OpenROAD's global router thus blocks the layer directly above a block's
+highest obstruction, so the tile's M6 obstruction (``write_abstract_lef
+-bloat_occupied_layers`` obstructs every layer that has a shape) closed M7
+over all sixteen tiles, the only layer on which top nets may cross them.
+
+The whole top of the second attempt, with that LEF, routed globally in
+79 seconds with no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             2099819        362349           17.26%             0 /  0 /  0
+   M5             1652473        192350           11.64%             0 /  0 /  0
+   M7             2878510        190875            6.63%             0 /  0 /  0
+   Total         12026894       1025899            8.53%             0 /  0 /  0
+
+The tile had put 2,271 um of its 140,600 um of wire on M6 (268 nets), so the
+fix is in the tile: it now routes signals on M2 to M5, M6 keeps only its
+supply straps (already the tile's VDD and VSS pins), and
+``flow/pda_tile/abstract_lef.py`` takes M6 out of the abstract's obstruction
+after checking that the routed tile has no signal wire on M6. That is within
+the specification's allowance of M1 to M6 for the tile.
+
+Third attempt (trial, older tile views)
+=======================================
+
+Before the tile was rebuilt, the top was taken from synthesis to detailed
+routing with the routed tile of the previous session and a copy of its
+abstract without the M6 obstruction (a trial only: that tile does have M6
+wires). Placement +90.2 ps setup at SS. Global routing: no overflow on any
+layer. Detailed routing: 0 violations, 597,801 um of wire, 35 minutes on four
+threads. Antenna check: no violation.
+
+The clock tree of this trial showed the next fault: registers of the
+dispatcher that placement put in the central channel at y = 562 um hung on the
+strip's tree, whose branch ends in the strip, and were clocked at 942.8 ps
+against 339.3 ps for the earliest register, a skew of 603.5 ps. Hold repair
+then inserted 6,575 buffers after the tree and spent 45 minutes at global
+routing, leaving -57.1 ps on ``u_dispatch.taken_q``. The tree now puts every
+register placed north of the strip on the channels' tree, by place rather
+than by module.

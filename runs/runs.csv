@@ -12,3 +12,7 @@ pda_top_place_closed,2026-12-24,cad5e97,top,place,39.5,0,0.1,,,,routed tile view
 pda_top_cts_closed,2026-12-24,cad5e97,top,cts,-7.5,-13.1,-143.7,,,,15 delay buffers; SRAM clock leaves 35-46 um away; hold repair stopped (RSZ-0064) on SRAM write data
 pda_top_grt_try2,2026-12-24,cad5e97,top,global route,,,,11235,,,stopped at extra iteration 6; capacity-0 edges over the SRAM row and the central channel
 pda_tile_signoff_3,2026-12-24,b2c66fd,tile,sign-off,155.5,0,6.9,0,0,4536.4,"SIGNOFF OPEN: 26 passed, rtl open (signoff/pending)"
+pda_top_grt_probe,2026-12-24,53742f4,top,global route,,,,0,,,"router alone on the second attempt's tree-built top, tile LEF without the M6 obstruction; 79 s"
+pda_tile_cts_r2,2026-12-24,bb425ab,tile,cts,,,,,,,"hold margin 20 ps: 5239 hold buffers, stopped at RSZ-0060 (max buffer count); margin back to 10 ps"
+pda_top_place_try3,2026-12-24,bb425ab,top,place,90.2,0,20.4,,,,"trial with the previous tile's views and an M1-M5 obstruction; placement parasitics"
+pda_top_route_try3,2026-12-24,bb425ab,top,detailed route,31.9,0,-57.1,0,0,,"trial as above, with the get_fanin fix of the next commit; hold at global route after 6575 + 4 hold buffers (dispatcher registers 603 ps late on the strip tree); 0 DRT violations, 597801 um"

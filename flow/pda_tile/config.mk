@@ -53,7 +53,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/connect.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
-# Hold inside the tile reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 20
+# A 20 ps margin needed over 5,200 hold buffers, mostly on scan paths, and
+# stopped at the resizer's buffer limit (RSZ-0060).
+export HOLD_SLACK_MARGIN = 10
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -118,13 +118,16 @@ for {set y [expr {$pin_y - $pitch}]} {$y > $strip_y + 1.0} {set y [expr {$y - $p
 }
 set branch [clock_buffer clock_branch_$index [list $channel_x $strip_y] $branch]
 
-# The registers of the sample and record channels, up between the tiles, hang
-# on a tree of their own from the root: from the strip they would be 700 um away.
+# The registers placed up between the tiles, the sample and record channels'
+# and any other that placement put there, hang on a tree of their own from the
+# root: from the strip they would be up to 700 um away. On the strip's tree,
+# dispatcher registers placed at y = 562 um were clocked 600 ps after the strip.
 set channel [clock_buffer clock_channels [list $channel_x $pin_y] $root]
+set strip_top [dict get $plan strip]
 set strip_loads {}
 set channel_loads {}
 foreach pin $register_loads {
-  if {[string match u_channel.* [get_full_name [get_cells -of_objects $pin]]]} {
+  if {[lindex [pin_center $pin] 1] > $strip_top} {
     lappend channel_loads $pin
   } else {
     lappend strip_loads $pin
@@ -185,7 +188,7 @@ set sram_reach 60.0
 foreach pin $sram_pins {
   lassign [pin_center $pin] x y
   set sram [get_cells -of_objects $pin]
-  set feeding [get_pins -of_objects [all_fanin -to [get_pins -of_objects $sram -filter "direction == input && name != clk"] \
+  set feeding [get_pins -of_objects [get_fanin -to [get_pins -of_objects $sram -filter "direction == input && name != clk"] \
     -startpoints_only -only_cells] -filter "is_register_clock"]
   if {![llength $feeding]} {
     utl::error FLW 956 "No register feeds [get_full_name $sram]."

@@ -136,6 +136,29 @@ $(TOP_BUILD)/final/stage.done: $(TOP_BUILD)/final/inputs.sha256
 	$(call top_timing_reports,final,spef)
 	$(call stage_end)
 
+# Timing views and abstract of the finished top, one corner a session: with
+# several loaded, the fast view would get the slow corner's clock-to-output.
+TOP_VIEW_CORNERS := slow typical fast
+
+$(TOP_BUILD)/abstract/inputs.sha256: $(TOP_BUILD)/final/stage.done FORCE
+	$(call hash_inputs,$< $(TOP_SDC) $(TOP_LIB) $(TOP_FLOW)/abstract.tcl $(TOP_TILE_VIEWS),$(TOP_VIEW_CORNERS))
+
+$(TOP_BUILD)/abstract/stage.done: $(TOP_BUILD)/abstract/inputs.sha256
+	$(call stage_start)
+	cp $(TOP_BUILD)/final/pda_top.odb $(@D)/
+	cp $(TOP_BUILD)/final/6_final.spef $(@D)/pda_top.spef
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(call orfs_top,abstract) run RUN_SCRIPT=$(TOP_FLOW)/abstract.tcl CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TOP_SRAM_LIB) $(TOP_TILE_BUILD)/abstract/pda_tile_typical.lib' \
+	    RUN_LOG_NAME_STEM=abstract_$$corner > /dev/null; \
+	  test -s $(@D)/pda_top_$$corner.lib; \
+	done
+	test -s $(@D)/pda_top.lef
+	$(call stage_end)
+
+.PHONY: abstract-top
+abstract-top: $(TOP_BUILD)/abstract/stage.done
+
 # Pictures of the placed and the finished top for the run records, by KLayout in batch mode
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -58,7 +58,7 @@ no routed layout yet. Each run is in `runs/runs.csv` and has a record in
 | `sim/` | the project's simulation model of `fakeram_256x128` |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | cases written by `model/gen_cases.py`, and bad inputs for the project's own checks |
-| `tb/` | tile and top testbenches, and the benches' open items (`tb/pending`) |
+| `tb/` | tile and top testbenches, (open items of every kind stand in `signoff/pending`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library (`lib/`) and per-block settings and scripts |
 | `scripts/` | the project's own checks |
