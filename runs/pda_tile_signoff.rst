@@ -56,3 +56,43 @@ stock rules. Power on the bench's workload is 12.9 mW, and the static drop is
 
 Hold at FF has 6.9 ps to spare. Flat timing at the top may read a few
 picoseconds less, so the top should keep that margin in view.
+
+Fourth and fifth runs: the rebuilt tile
+=======================================
+
+The tile was rebuilt from synthesis with three changes (commits bb425ab and
+d9bf84f): signals routed on M2 to M5 only, so that the top can route on M7
+over it (``runs/pda_top_route.rst``); register arrays mapped to flip-flops word
+by word before synthesis, so that flip-flops keep the RTL's names; and the
+redundant running-best copies of the best-base select and the record removed
+from the RTL. The die grew to 99.360 x 82.890 um (8,236 um2) with the
+synthesized area.
+
+A check of the ``rtl`` check alone on the new floorplan's netlist, before the
+RTL change, left 1 of 6,349 registers unpaired (``best_final_q_q[8]``, merged
+into ``final_q[8]`` by synthesis since both had the same next state), against
+1,153 of 5,686 before the new synthesis.
+
+The fourth run (``-j 5 --record``) passed 25 checks; ``rtl`` passed all its
+items and failed only because ``signoff/pending`` still held its row:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 389 s
+           fail pending/registers: nothing fails under the pending row pda_tile:rtl:registers: remove the row
+
+With the row removed, the fifth run (``signoff run signoff/pda_tile.toml -j 4
+--record``) signed the tile off:
+
+.. code-block:: text
+
+   figures: synth_cells=24113 die_area_um2=8236 core_area_um2=7847 cell_area_um2=4545.4 wire_length_um=1.3989e+05 power_mw=12.823 period_ns=1 setup_slack_ns=0.18818 hold_slack_ns=0.00625 timed_endpoints=25485 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS pda_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Worst paths: setup +188.2 ps at SS (``u_fifo.read_ptr_q[0]`` to
+``signal_q[0][10]``), hold +7.7 ps at FF between scan neighbours in the
+register file, output hold +6.25 ps at FF on ``rec_data[20]``. Port-register
+skew 5.2 ps at SS against the 50 ps bar, clock slew 30.7 ps. Static drop
+0.396% (VSS) against 0.8%. DRC: no marker outside the 13 rule classes that
+stock blocks break too. Lines 99.0%, branches 95.8%, mutants 29 of 30 and
+20 of 20 control.

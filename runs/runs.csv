@@ -16,3 +16,6 @@ pda_top_grt_probe,2026-12-24,53742f4,top,global route,,,,0,,,"router alone on th
 pda_tile_cts_r2,2026-12-24,bb425ab,tile,cts,,,,,,,"hold margin 20 ps: 5239 hold buffers, stopped at RSZ-0060 (max buffer count); margin back to 10 ps"
 pda_top_place_try3,2026-12-24,bb425ab,top,place,90.2,0,20.4,,,,"trial with the previous tile's views and an M1-M5 obstruction; placement parasitics"
 pda_top_route_try3,2026-12-24,bb425ab,top,detailed route,31.9,0,-57.1,0,0,,"trial as above, with the get_fanin fix of the next commit; hold at global route after 6575 + 4 hold buffers (dispatcher registers 603 ps late on the strip tree); 0 DRT violations, 597801 um"
+pda_tile_cts_r3,2026-12-24,d9bf84f,tile,cts,184.6,0,,,,,"signals M2-M5; register arrays mapped word by word; 351 hold buffers at a 10 ps margin"
+pda_tile_route_r3,2026-12-24,d9bf84f,tile,detailed route,,,,0,0,4576,"0 violations; 139885 um of wire, none on M6; 58% utilization; 8 threads"
+pda_tile_signoff_4,2026-12-24,d9bf84f,tile,sign-off,188.2,0,6.25,0,0,4545.4,"25 passed; rtl passes all its items and fails only on the stale pending row, since removed"
