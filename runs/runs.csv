@@ -19,3 +19,6 @@ pda_top_route_try3,2026-12-24,bb425ab,top,detailed route,31.9,0,-57.1,0,0,,"tria
 pda_tile_cts_r3,2026-12-24,d9bf84f,tile,cts,184.6,0,,,,,"signals M2-M5; register arrays mapped word by word; 351 hold buffers at a 10 ps margin"
 pda_tile_route_r3,2026-12-24,d9bf84f,tile,detailed route,,,,0,0,4576,"0 violations; 139885 um of wire, none on M6; 58% utilization; 8 threads"
 pda_tile_signoff_4,2026-12-24,d9bf84f,tile,sign-off,188.2,0,6.25,0,0,4545.4,"25 passed; rtl passes all its items and fails only on the stale pending row, since removed"
+pda_top_place_r3,2026-12-24,de0b766,top,place,122.6,0,-0.2,,,,"signed-off tile's views; die 228.690 x 866.890 um; 5.9% SLVT; placement parasitics"
+pda_top_cts_r3,2026-12-24,de0b766,top,cts,16.1,0,8.7,,,,"registers north of the strip on the channels' tree; 11 delay buffers; 5983 hold buffers"
+pda_top_grt_r3,2026-12-24,de0b766,top,global route,30.1,0,10.0,0,,,"no overflow on any layer; 295 hold buffers at global route, 149 s of repair; figures are the flow's own, with 30 ps setup margin in repair"

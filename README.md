@@ -12,42 +12,49 @@ states, and sends the pulse segments (start, width, base, signal sum) on a
 
 ![placed top](runs/pictures/pda_top_placed.png)
 
-The design is not signed off. The tile is routed to GDS and has a complete
-sign-off report in which only the `rtl` check is open; the top has a clock tree on a placed
-layout, and its routing is open. The picture shows the placed top: sixteen
-tiles in two columns over the south strip with the eight SRAMs.
+The tile is signed off: `signoff run signoff/pda_tile.toml` ends in
+`SIGNOFF PASS` (26 checks) on the tile routed to GDS. The top is not signed
+off yet: it is routed globally with no overflow and its detailed routing,
+GDS, views and sign-off run are in progress; its rows in `signoff/pending`
+say what is open. The picture shows the placed top of the previous floorplan:
+sixteen tiles in two columns over the south strip with the eight SRAMs.
 
 ## Targets and results
 
-Tile figures come from the second full sign-off run (`signoff run
-signoff/pda_tile.toml --record`, every check, recorded in `runs/signoff.csv`)
-on the tile whose RTL is that of commit 191641c and whose flow is that of
-commit b2c66fd (`runs/pda_tile_signoff.rst`). Top figures come from the flow's own
-reports of the run `pda_top_cts` (placement parasitics), because the top has
-no routed layout yet. Each run is in `runs/runs.csv` and has a record in
+Tile figures come from the fifth full sign-off run (`signoff run
+signoff/pda_tile.toml -j 4 --record`, every check, recorded in
+`runs/signoff.csv`) on the tile built from commit d9bf84f, whose RTL is that
+of commit bb425ab (`runs/pda_tile_signoff.rst`). Top figures come from the
+flow's own reports of the run `pda_top_grt_r3` (global-route parasitics,
+commit de0b766), since the top has no finished layout yet. Each run is in
+`runs/runs.csv`, and the runs that decided something have a record in
 `runs/`.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +155.5 ps (sign-off, func) | +100.9 ps placed, -19.8 ps after the clock tree (open) |
-| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.9 ps (sign-off) | -2.5 ps after the clock tree (open) |
-| shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.16 ns / +6.9 ps (sign-off) | not timed after the tree |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +188.2 ps (sign-off, func) | +16.1 ps after the clock tree, +30.1 ps after repair at global route (flow) |
+| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.25 ps (sign-off) | +8.7 ps after the clock tree, +10.0 ps after repair at global route (flow) |
+| shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.19 ns / +6.25 ps (sign-off) | not judged yet |
 | port budgets: 400 ps in, 450 ps out, 4.5 ns APB | SDC as the limits say | tile budgets derived from the top (doc/timing_budget.rst) | early sign-off passes on the placed top |
-| clock skew, port registers | sign-off rules | 42 ps skew, port registers 8.5 ps from the mean, slew 23 ps | open |
-| tile outline 1.2 : 1 from 54% of the scan-swapped area | 1.2, 54% | core 97.092 x 80.730 um (1.203), 54.0% at the floorplan, 58.3% routed | |
-| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.474 x 866.794 um, channels 9.99 um, strip at 52% |
+| clock skew, port registers | sign-off rules | port registers 5.2 ps from the mean, slew 30.7 ps; register skew 46.0 ps SS, 26.3 ps FF (`make clock-report-tile`) | open |
+| tile outline 1.2 : 1 from 54% of the scan-swapped area | 1.2, 54% | die 99.360 x 82.890 um, core 97.200 x 80.730 um (1.204), 54.0% at the floorplan, 58% routed | |
+| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.690 x 866.890 um, strip 123.840 um |
 | stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
-| routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no wire above M6 | not routed |
-| SLVT share | <= 25% | 19.2% routed | 6.5% placed |
-| static IR drop | tile 0.8%, top 2.2% | 0.436% (sign-off) | not run |
-| register file share of tile cell area | < 45% | 27.6% (1,040.8 of 3,774.8 um2, synthesis) | |
-| cells | planned 26,000 tile, 15,000 top | 24,023 synthesized (D = 12) | 19,683 own cells synthesized |
+| routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only (no signal wire on M6) | M2 to M7, no overflow at global route |
+| SLVT share | <= 25% | 17.3% routed | 10.2% synthesized |
+| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | not run yet |
+| register file share of tile cell area | < 45% | 27.6% (1,041.9 of 3,779.5 um2, synthesis) | |
+| cells | planned 26,000 tile, 15,000 top | 24,113 synthesized (D = 12) | 19,867 own cells synthesized |
 | throughput | >= 2,800 new well-frames/us | | 2800.0 (`FIGURE new_well_frames_per_us`, top bench workload) |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
-| coverage | 90% lines and branches | 99.1% / 95.8% | 99.5% / 98.6% |
-| DRC | no class beyond a stock block's | no marker outside the stock rules (132 M4.W.3 markers of the first run fixed) | not run |
-| LVS | clean | pass (sign-off) | not run |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (previous session's run) |
+| coverage | 90% lines and branches | 99.0% / 95.8% (sign-off) | 99.5% / 98.6% (previous session's run) |
+| DRC | no class beyond a stock block's | no marker outside the stock classes (sign-off) | not run yet |
+| LVS | clean | pass (sign-off) | not run yet |
 
+The top's routing had overflowed in two earlier attempts because OpenROAD's
+global router closes the layer above a block's highest obstruction, and the
+tile's M6 obstruction closed M7 over every tile (`runs/pda_top_route.rst`).
+The tile now keeps its signals under M6.
 
 ## Layout of the repository
 
@@ -76,13 +83,16 @@ as signed off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, case check, both benches with mutants under `signoff run --only lock,design,bench,mutants`, the tile flow through global placement, its floorplan check, and `signoff run --early` on both levels |
+| `bash .ci/run` | the test command: model self-tests, case check, both benches with coverage and mutants under `signoff run --only lock,design,bench,coverage,mutants`, the tile flow through placement, the own checks on their bad inputs, and `signoff run --early` on both levels |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan swap, power grid and placement of one level |
-| `make route-tile`, `make final-tile`, `make abstract-tile` | the tile's clock tree, routing, GDS and timing views |
-| `make four-state`, `make sim-scan-tile` | the project's four-state and scan shift simulations |
-| `make handoff` | copies the hand-off views into `build/handoff/` (the tile's only, today) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own simulations; it stops at the top's global routing today |
+| `make route-tile`, `make final-tile`, `make abstract-tile` | the tile's clock tree, routing, GDS and timing views (one corner a session) |
+| `make route-top`, `make final-top`, `make abstract-top` | the same for the top |
+| `make four-state`, `make sim-scan-tile`, `make sim-scan-top` | the project's four-state and scan shift simulations |
+| `make clock-report` | the project's clock skew and insertion report of each routed level at SS and FF (`scripts/clock_report.tcl`) |
+| `make flat-timing` | flat timing in OpenSTA over both levels' final netlists and SPEF, both modes, SS and FF (`scripts/flat_timing`) |
+| `make handoff` | copies the hand-off views of both levels into `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's own simulations and reports |
 
 The `build/` folder holds every result and is not committed.
 
@@ -90,21 +100,15 @@ The `build/` folder holds every result and is not committed.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- **Top routing.** Global routing of the top overflowed (about 10,000 edges)
-  over the tiles and the SRAM row in both attempts and was stopped
-  (`runs/pda_top_route.rst`). So the top has no GDS, no hand-off views of its
-  own and no full sign-off run, and its layout checks stand open.
-- **Top timing at the clock tree.** Setup -19.8 ps at SS on three clock-gating
-  checks behind `s_axis_tvalid`, hold -2.5 ps at FF, with placement
-  parasitics (`runs/pda_top_cts.rst`).
-- **Tile `rtl` check.** Synthesis merged equal per-lane select registers, so
-  1,153 of 5,686 next states have no partner in the RTL comparison. `equiv`
-  and `gatesim` pass. Every other check of the tile passes
-  (`runs/pda_tile_signoff.rst`).
-- **Own checks not yet written:** flat timing across both levels, and the
-  project's own clock skew and insertion report. The scan shift simulation has
-  run on the placed top but not on a routed one.
-- **RTL freeze** is not declared, so coverage is not yet in CI.
+- **Top sign-off.** The top with the signed-off tile is being routed; its
+  GDS, hand-off views, full sign-off run, flat timing across both levels,
+  the own clock report and the scan shift simulation of the routed top are
+  open until that run ends.
+- **Top clock tree.** The top's register tree spreads its arrivals widely (the
+  trial before this run showed 340 to 772 ps on the channels' tree), which the
+  flow pays for with hold buffers: 295 at global route in this run, after
+  those of the tree step.
+- **RTL freeze** is not declared yet.
 - The surviving mutants (tile 1 of 30, top 1 of 30 and 1 of 20) are believed
   equivalent but not proved: a `Qs` saturation that no input reaches, and two
   top branches whose conditions cannot both hold.
