@@ -982,7 +982,8 @@ def main():
 
     if arguments.check and not arguments.only:
         for name in sorted(os.listdir(CASES)):
-            if os.path.isdir(os.path.join(CASES, name)) and name not in names:
+            # flow_* folders hold hand-written bad inputs of the flow's own checks.
+            if os.path.isdir(os.path.join(CASES, name)) and name not in names and not name.startswith("flow_"):
                 differences.append(os.path.join(CASES, name) + ": not generated")
     if differences:
         for line in differences:
