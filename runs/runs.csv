@@ -22,3 +22,6 @@ pda_tile_signoff_4,2026-12-24,d9bf84f,tile,sign-off,188.2,0,6.25,0,0,4545.4,"25 
 pda_top_place_r3,2026-12-24,de0b766,top,place,122.6,0,-0.2,,,,"signed-off tile's views; die 228.690 x 866.890 um; 5.9% SLVT; placement parasitics"
 pda_top_cts_r3,2026-12-24,de0b766,top,cts,16.1,0,8.7,,,,"registers north of the strip on the channels' tree; 11 delay buffers; 5983 hold buffers"
 pda_top_grt_r3,2026-12-24,de0b766,top,global route,30.1,0,10.0,0,,,"no overflow on any layer; 295 hold buffers at global route, 149 s of repair; figures are the flow's own, with 30 ps setup margin in repair"
+pda_top_route_r3,2026-12-24,be280ec,top,detailed route,,,,0,0,148201,"0 violations; 580619 um of wire; GDS with the tile's layout merged"
+pda_top_final_r3,2026-12-24,be280ec,top,final,-110.1,-596.2,-97.9,0,,,"flow's report with its SPEF: setup on channel hops (launch 288 ps late); hold at SS and FF on channel and dispatcher paths"
+pda_top_signoff_1,2026-12-24,be280ec,top,sign-off,-110.1,-596.2,-97.9,0,,,"bench, coverage, mutants, design, size, sdc, constrained, exceptions pass; netlist checks stop on clock buffers and nets named alike; clock slew 257 ps"

@@ -18,12 +18,14 @@ proc pin_center {pin} {
   return [box_center [[sta::sta_to_db_pin $pin] getBBox]]
 }
 
-# A clock buffer at a place, fed from a net, driving a new net of its own name
+# A clock buffer at a place, fed from a net, driving a new net NAME_net. A net
+# named as its driver broke the SPEF (net:node read as instance:pin) and the
+# Verilog of the finished top.
 proc clock_buffer {name location input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
@@ -31,6 +33,11 @@ proc clock_buffer {name location input_net} {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   return $net
+}
+
+# The instance that drives a net
+proc driver_name {net} {
+  return [[[$net getFirstOutput] getInst] getName]
 }
 
 proc move_loads {pins net} {
@@ -139,8 +146,8 @@ utl::info FLW 955 "[llength $strip_loads] clock loads in the strip, [llength $ch
 
 # The tree builder starts from clocks on the branch and the channel root. The
 # real clocks are read again once the tree is built.
-create_clock -name clk -period 1000 [get_pins [$branch getName]/Y]
-create_clock -name clk_channels -period 1000 [get_pins [$channel getName]/Y]
+create_clock -name clk -period 1000 [get_pins [driver_name $branch]/Y]
+create_clock -name clk_channels -period 1000 [get_pins [driver_name $channel]/Y]
 create_clock -name pclk -period 10000 [get_ports pclk]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
@@ -261,10 +268,10 @@ proc lateness {} {
 proc delay_group {group} {
   global spine branch channel delays
   set head [dict get [dict create tiles $spine strip $branch channels $channel] $group]
-  set input [get_pins [$head getName]/A]
+  set input [get_pins [driver_name $head]/A]
   set name clock_delay_[incr delays]
   insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -load_pins $input \
-    -buffer_name $name -net_name $name -location [pin_center $input]
+    -buffer_name $name -net_name ${name}_net -location [pin_center $input]
 }
 
 # Delay goes first ahead of the tiles while a register group is late, then

@@ -1,0 +1,58 @@
+============
+Top: sign-off
+============
+
+First full run
+==============
+
+``signoff run signoff/pda_top.toml -j 8 --record`` on the first finished top
+(runs ``pda_top_route_r3`` and ``pda_top_final_r3``: the signed-off tile's
+views, detailed routing with 0 violations, GDS with the tile merged). The
+flow's own report of that layout read setup -110.1 ps at SS and hold -97.9 ps
+at SS and -91.4 ps at FF.
+
+Passed: lock, design, size, bench (16 of 16), coverage, mutants, sdc,
+constrained, exceptions, and the layout checks placement, macros, grid,
+corners, antenna (the kit has no antenna rules) and lvs (metal traced to pins;
+the tile's inside and the SRAMs are not checked there), whose pending rows were
+then removed.
+
+Every check that reads the final netlist stopped at the same fault:
+
+.. code-block:: text
+
+   error run: yosys exited with 1: .../layout/final.v:75161: ERROR: Cannot add cell `\clock_branch_0' because a signal with the same name was already created
+
+The top's own clock tree script named each buffer and its output net alike.
+The same names broke the SPEF (25 clock nets with partial parasitics, since
+``clock_branch_3:28`` reads as a pin of an instance) and the scan shift
+simulation (Verilator). The tree now names the nets ``NAME_net``.
+
+Timing and clock misses, all from the channels' clock tree, whose arrivals
+spread from 388 to 717 ps at SS (``make clock-report``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.11007 ns (at least 0), u_channel.gen_south[6].hop[253]$_DFF_P_/QN to u_channel.gen_south[6].hop[189]$_DFF_P_/D; 24 of 15060 endpoints miss, by 0.5962 ns in all
+   fail hold/func/SS: -0.097882 ns (at least 0), u_dispatch.smp_data[50]$_DFF_P_/QN to u_channel.tile_smp_data[242]$_DFF_P_/D; 155 of 15055 endpoints miss, by 5.308 ns in all
+   fail hold/func/FF: -0.091384 ns (at least 0), u_tile_15/smp_taken to u_channel.gen_south[7].hop[255]$_DFF_P_/D; 174 of 15055 endpoints miss, by 3.914 ns in all
+   fail slew/func/TT: 257.45 ps (at most 60), u_channel.gen_south[7].hop[254]$_DFF_P_/CLK; 75 of 6366 pins over
+   fail slew/func/SS: 68 pins over; worst _18263_/Y 0.4041 ns (at most 0.32)
+
+Gatesim of the synthesized top fails from seeds 2, 3 and all-ones on the
+tile's recurrence-window assertion in the first cycle:
+
+.. code-block:: text
+
+   [1000] %Error: pda_tile.sv:473: Assertion failed in pda_top_tb.dut.u_u_tile_7.g_window[1].g_stage[10].gap_read_after_write: 'assert' failed.
+
+The assertion is disabled while ``rst`` is high, but with registers starting
+at random ``rst`` itself is low in the first cycle; the assertion has to wait
+for a first reset. The fix is in ``pda_tile.sv`` and rebuilds the tile.
+
+The rule step of the ``routing`` check was killed (openroad exit -9) while a
+flow run and the flat timing shared the machine.
+
+Flat timing across both levels (``make flat-timing``, OpenSTA, 439,142 cells,
+six minutes a mode and corner) found the same paths: setup -110.1 ps at SS,
+hold -118.1 ps at SS and -110.0 ps at FF, FLAT FAIL.
