@@ -10,14 +10,17 @@ states, and sends the pulse segments (start, width, base, signal sum) on a
 `pda_top`, with eight `fakeram_256x128` back-pointer SRAMs, on ASAP7 at
 1.0 GHz.
 
-![placed top](runs/pictures/pda_top_placed.png)
+![finished top](runs/pictures/pda_top_final.png)
 
 The tile is signed off: `signoff run signoff/pda_tile.toml` ends in
 `SIGNOFF PASS` (26 checks) on the tile routed to GDS. The top is not signed
-off yet: it is routed globally with no overflow and its detailed routing,
-GDS, views and sign-off run are in progress; its rows in `signoff/pending`
-say what is open. The picture shows the placed top of the previous floorplan:
-sixteen tiles in two columns over the south strip with the eight SRAMs.
+off: it is routed to GDS with 0 detailed-routing violations and has timing
+views, but its first full sign-off run misses setup and hold on paths of its
+channels' clock tree, and the checks that read its netlist stopped on clock
+buffers named as their nets (fixed in the flow; the top is being rebuilt from
+its clock tree). The picture shows the finished top: sixteen tiles in two
+columns over the south strip with the eight SRAMs, and the filled rows of the
+channels and the strip.
 
 ## Targets and results
 
@@ -25,31 +28,30 @@ Tile figures come from the fifth full sign-off run (`signoff run
 signoff/pda_tile.toml -j 4 --record`, every check, recorded in
 `runs/signoff.csv`) on the tile built from commit d9bf84f, whose RTL is that
 of commit bb425ab (`runs/pda_tile_signoff.rst`). Top figures come from the
-flow's own reports of the run `pda_top_grt_r3` (global-route parasitics,
-commit de0b766), since the top has no finished layout yet. Each run is in
-`runs/runs.csv`, and the runs that decided something have a record in
-`runs/`.
+first full sign-off run of the top (`pda_top_signoff_1`,
+`runs/pda_top_signoff.rst`) on the layout of commit be280ec, and the
+project's own reports of it. Each run is in `runs/runs.csv`.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +188.2 ps (sign-off, func) | +16.1 ps after the clock tree, +30.1 ps after repair at global route (flow) |
-| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.25 ps (sign-off) | +8.7 ps after the clock tree, +10.0 ps after repair at global route (flow) |
-| shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.19 ns / +6.25 ps (sign-off) | not judged yet |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +188.2 ps (sign-off, func) | -110.1 ps (sign-off; 24 endpoints, channel hops) |
+| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.25 ps (sign-off) | -91.4 ps at FF, -97.9 ps at SS (sign-off; 155 to 174 endpoints) |
+| shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.19 ns / +6.25 ps (sign-off) | setup passes; hold as in func (sign-off) |
 | port budgets: 400 ps in, 450 ps out, 4.5 ns APB | SDC as the limits say | tile budgets derived from the top (doc/timing_budget.rst) | early sign-off passes on the placed top |
-| clock skew, port registers | sign-off rules | port registers 5.2 ps from the mean, slew 30.7 ps; register skew 46.0 ps SS, 26.3 ps FF (`make clock-report-tile`) | open |
+| clock skew, port registers | sign-off rules | port registers 5.2 ps from the mean, slew 30.7 ps; register skew 46.0 ps SS, 26.3 ps FF (`make clock-report-tile`) | register skew 329 ps at SS (388 to 717 ps), clock slew 257 ps on channel leaves (`make clock-report`, sign-off) |
 | tile outline 1.2 : 1 from 54% of the scan-swapped area | 1.2, 54% | die 99.360 x 82.890 um, core 97.200 x 80.730 um (1.204), 54.0% at the floorplan, 58% routed | |
-| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.690 x 866.890 um, strip 123.840 um |
+| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.690 x 866.890 um (198,246 um2), strip 123.840 um |
 | stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
-| routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only (no signal wire on M6) | M2 to M7, no overflow at global route |
+| routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only (no signal wire on M6) | M2 to M7, no overflow, 0 detailed-routing violations |
 | SLVT share | <= 25% | 17.3% routed | 10.2% synthesized |
-| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | not run yet |
+| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | not judged: the check stopped on the netlist (see open items) |
 | register file share of tile cell area | < 45% | 27.6% (1,041.9 of 3,779.5 um2, synthesis) | |
 | cells | planned 26,000 tile, 15,000 top | 24,113 synthesized (D = 12) | 19,867 own cells synthesized |
 | throughput | >= 2,800 new well-frames/us | | 2800.0 (`FIGURE new_well_frames_per_us`, top bench workload) |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (sign-off) | 29 of 30, 19 of 20 (previous session's run) |
-| coverage | 90% lines and branches | 99.0% / 95.8% (sign-off) | 99.5% / 98.6% (previous session's run) |
-| DRC | no class beyond a stock block's | no marker outside the stock classes (sign-off) | not run yet |
-| LVS | clean | pass (sign-off) | not run yet |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (sign-off) | passes (sign-off) |
+| coverage | 90% lines and branches | 99.0% / 95.8% (sign-off) | passes (sign-off) |
+| DRC | no class beyond a stock block's | no marker outside the stock classes (sign-off) | see `signoff/pending` |
+| LVS | clean | pass (sign-off; metal traced to pins) | pass (sign-off; metal traced to pins) |
 
 The top's routing had overflowed in two earlier attempts because OpenROAD's
 global router closes the layer above a block's highest obstruction, and the
@@ -100,14 +102,17 @@ The `build/` folder holds every result and is not committed.
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- **Top sign-off.** The top with the signed-off tile is being routed; its
-  GDS, hand-off views, full sign-off run, flat timing across both levels,
-  the own clock report and the scan shift simulation of the routed top are
-  open until that run ends.
-- **Top clock tree.** The top's register tree spreads its arrivals widely (the
-  trial before this run showed 340 to 772 ps on the channels' tree), which the
-  flow pays for with hold buffers: 295 at global route in this run, after
-  those of the tree step.
+- **Top timing and clock tree.** The channels' register tree spreads its
+  arrivals from 388 to 717 ps at SS: setup -110.1 ps, hold -97.9 ps at SS and
+  -91.4 ps at FF, clock slew 257 ps on its far leaves, 68 data pins over the
+  slew limit at SS. Flat timing (`make flat-timing`) fails on the same paths.
+- **Top netlist checks.** rtl, equiv, structure, crossings, power, ir,
+  gatesim, parasitics and the scan shift simulation stopped on clock buffers
+  named as their nets; the tree now names its nets apart and the top is being
+  rebuilt from the tree.
+- **Tile assertion before reset.** Gatesim of the top (random start) fires the
+  tile's recurrence-window assertion in the first cycle; it must wait for a
+  first reset, a change to `pda_tile.sv` that rebuilds the tile.
 - **RTL freeze** is not declared yet.
 - The surviving mutants (tile 1 of 30, top 1 of 30 and 1 of 20) are believed
   equivalent but not proved: a `Qs` saturation that no input reaches, and two
