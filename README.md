@@ -40,7 +40,7 @@ project's own reports of it. Each run is in `runs/runs.csv`.
 | port budgets: 400 ps in, 450 ps out, 4.5 ns APB | SDC as the limits say | tile budgets derived from the top (doc/timing_budget.rst) | early sign-off passes on the placed top |
 | clock skew, port registers | sign-off rules | port registers 5.2 ps from the mean, slew 30.7 ps; register skew 46.0 ps SS, 26.3 ps FF (`make clock-report-tile`) | register skew 329 ps at SS (388 to 717 ps), clock slew 257 ps on channel leaves (`make clock-report`, sign-off) |
 | tile outline 1.2 : 1 from 54% of the scan-swapped area | 1.2, 54% | die 99.360 x 82.890 um, core 97.200 x 80.730 um (1.204), 54.0% at the floorplan, 58% routed | |
-| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.690 x 866.890 um (198,246 um2), strip 123.840 um |
+| top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.690 x 866.890 um (198,249 um2), strip 123.840 um |
 | stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
 | routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only (no signal wire on M6) | M2 to M7, no overflow, 0 detailed-routing violations |
 | SLVT share | <= 25% | 17.3% routed | 10.2% synthesized |
