@@ -398,3 +398,21 @@ one clock domain each, at most about 4,000 flip-flops, and never end on a
 synchronizer's first stage. A tile has two chains. Clock gates are ICG cells
 with SE on ``scan_en``. The ``shift`` mode runs both clocks at 100 MHz with
 ``scan_en`` at 1.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit bb425ab: the last change (the
+running-best registers of the best-base select and the record) came from the
+``rtl`` sign-off check, and no later run has called for a change of logic.
+One change stays open and is allowed under the freeze because it adds no
+logic: the tile's recurrence-window assertion must also wait for a first
+reset (simulation only; synthesis ignores assertions). Frozen outlines, from
+the layouts built on that RTL:
+
+================  ==================  ================
+level             die (um)            die area (um2)
+================  ==================  ================
+``pda_tile``      99.360 x 82.890     8,236.0
+``pda_top``       228.690 x 866.890   198,249.1
+================  ==================  ================

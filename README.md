@@ -113,7 +113,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - **Tile assertion before reset.** Gatesim of the top (random start) fires the
   tile's recurrence-window assertion in the first cycle; it must wait for a
   first reset, a change to `pda_tile.sv` that rebuilds the tile.
-- **RTL freeze** is not declared yet.
+- **RTL freeze** is declared at commit bb425ab (specification, RTL freeze):
+  tile die 99.360 x 82.890 um, top die 228.690 x 866.890 um. The tile
+  assertion change above is the one change allowed under it.
 - The surviving mutants (tile 1 of 30, top 1 of 30 and 1 of 20) are believed
   equivalent but not proved: a `Qs` saturation that no input reaches, and two
   top branches whose conditions cannot both hold.
