@@ -220,7 +220,7 @@ sim-scan-tile: $(TILE_BUILD)/final/stage.done
 	$(ROOT)/scripts/sim_scan_shift $(TILE_BUILD)/final/pda_tile.odb tile --chains $(TILE_BUILD)/cts/scan_chains.txt --work $(ROOT)/build/dft/scan_shift_tile
 
 sim-scan-top: $(TOP_BUILD)/final/stage.done
-	$(ROOT)/scripts/sim_scan_shift $(TOP_BUILD)/final/pda_top.odb top --tile $(TILE_BUILD)/final/pda_tile.odb --tile-chains $(TILE_BUILD)/cts/scan_chains.txt \
+	$(ROOT)/scripts/sim_scan_shift $(TOP_BUILD)/final/pda_top.odb top --chains $(TOP_BUILD)/cts/scan_chains.txt --tile $(TILE_BUILD)/final/pda_tile.odb --tile-chains $(TILE_BUILD)/cts/scan_chains.txt \
 	  --work $(ROOT)/build/dft/scan_shift_top
 
 four-state:

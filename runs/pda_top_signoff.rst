@@ -56,3 +56,32 @@ flow run and the flat timing shared the machine.
 Flat timing across both levels (``make flat-timing``, OpenSTA, 439,142 cells,
 six minutes a mode and corner) found the same paths: setup -110.1 ps at SS,
 hold -118.1 ps at SS and -110.0 ps at FF, FLAT FAIL.
+
+Second run: the top rebuilt from its clock tree
+===============================================
+
+With the planned clock tree's nets named ``NAME_net``, the top was rebuilt
+from its clock tree (runs ``pda_top_route_r4``, ``pda_top_final_r4``: again no
+overflow and 0 detailed-routing violations; the flow's report with its SPEF now
+reads no unknown node). ``signoff run signoff/pda_top.toml -j 8 --only
+rtl,equiv,structure,crossings,power,ir,parasitics,slack,clocks,electrical,routing,gatesim,levels``
+left the deck out for time.
+
+The netlist checks now pass: rtl, equiv, structure, crossings, parasitics,
+power and routing each failed only on their own stale pending rows, which were
+removed. Still open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.08018 ns (at least 0), u_tile_15/rec_data[8] to u_channel.gen_south[7].hop[229]$_DFF_P_/D; 32 of 15060 endpoints miss, by 0.8908 ns in all
+   fail hold/func/SS: -0.062744 ns (at least 0), scan_in[9] to u_tile_4/scan_in[1]; 27 of 15055 endpoints miss, by 0.6346 ns in all
+   fail hold/func/TT: -0.046106 ns (at least 0), scan_in[9] to u_tile_4/scan_in[1]; 26 of 15055 endpoints miss, by 0.4733 ns in all
+   fail slew/func/TT: 257.45 ps (at most 60), u_channel.gen_south[7].hop[254]$_DFF_P_/CLK; 75 of 6366 pins over
+
+Hold at FF passes. With the clock nets' parasitics complete, the project's
+clock report reads the top's registers at 612.6 to 798.0 ps at SS (skew
+185.4 ps) against 471.3 to 514.2 ps at the tiles' clock pins. The next fixes
+are in the top's flow: a hold buffer on each scan input that goes straight
+into a tile, and a channels' tree built in two halves from the spine so that
+its far leaves are neither late nor slow. Gatesim still fails on the tile's
+assertion before the first reset (see above).

@@ -25,3 +25,6 @@ pda_top_grt_r3,2026-12-24,de0b766,top,global route,30.1,0,10.0,0,,,"no overflow 
 pda_top_route_r3,2026-12-24,be280ec,top,detailed route,,,,0,0,148201,"0 violations; 580619 um of wire; GDS with the tile's layout merged"
 pda_top_final_r3,2026-12-24,be280ec,top,final,-110.1,-596.2,-97.9,0,,,"flow's report with its SPEF: setup on channel hops (launch 288 ps late); hold at SS and FF on channel and dispatcher paths"
 pda_top_signoff_1,2026-12-24,be280ec,top,sign-off,-110.1,-596.2,-97.9,0,,,"bench, coverage, mutants, design, size, sdc, constrained, exceptions pass; netlist checks stop on clock buffers and nets named alike; clock slew 257 ps"
+pda_top_route_r4,2026-12-24,937dafc,top,detailed route,,,,0,0,,"rebuilt from the tree with clock nets named NAME_net; 295 hold buffers at global route; 0 violations"
+pda_top_final_r4,2026-12-24,937dafc,top,final,-80.2,-890.8,-71.9,0,,,"flow's report with its SPEF, no unread SPEF nodes now; hold -37.4 ps at FF"
+pda_top_signoff_2,2026-12-24,937dafc,top,sign-off,-80.2,-890.8,-62.7,0,,,"subset (--only, drc left out): rtl, equiv, structure, crossings, parasitics, power, routing pass; slack, clocks, electrical, gatesim open"

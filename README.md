@@ -14,37 +14,38 @@ states, and sends the pulse segments (start, width, base, signal sum) on a
 
 The tile is signed off: `signoff run signoff/pda_tile.toml` ends in
 `SIGNOFF PASS` (26 checks) on the tile routed to GDS. The top is not signed
-off: it is routed to GDS with 0 detailed-routing violations and has timing
-views, but its first full sign-off run misses setup and hold on paths of its
-channels' clock tree, and the checks that read its netlist stopped on clock
-buffers named as their nets (fixed in the flow; the top is being rebuilt from
-its clock tree). The picture shows the finished top: sixteen tiles in two
-columns over the south strip with the eight SRAMs, and the filled rows of the
-channels and the strip.
+off: it is routed to GDS with no overflow and 0 detailed-routing violations,
+has timing views, and passes the netlist checks (rtl, equiv, structure,
+crossings), bench, coverage, mutants, power, routing, LVS and the rest that
+have run; it misses setup and hold on paths of its channels' clock tree and
+on scan inputs into the tiles, its clock slew, and gatesim (a tile assertion
+before the first reset), and its deck has not finished. The picture shows the
+finished top: sixteen tiles in two columns over the south strip with the
+eight SRAMs, and the filled rows of the channels and the strip.
 
 ## Targets and results
 
 Tile figures come from the fifth full sign-off run (`signoff run
 signoff/pda_tile.toml -j 4 --record`, every check, recorded in
 `runs/signoff.csv`) on the tile built from commit d9bf84f, whose RTL is that
-of commit bb425ab (`runs/pda_tile_signoff.rst`). Top figures come from the
-first full sign-off run of the top (`pda_top_signoff_1`,
-`runs/pda_top_signoff.rst`) on the layout of commit be280ec, and the
-project's own reports of it. Each run is in `runs/runs.csv`.
+of commit bb425ab (`runs/pda_tile_signoff.rst`). Top figures come from the top's sign-off runs (`pda_top_signoff_1` on the
+layout of commit be280ec, `pda_top_signoff_2` on the layout rebuilt from its
+clock tree at commit 937dafc, `runs/pda_top_signoff.rst`) and the project's
+own reports of the second. Each run is in `runs/runs.csv`.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +188.2 ps (sign-off, func) | -110.1 ps (sign-off; 24 endpoints, channel hops) |
-| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.25 ps (sign-off) | -91.4 ps at FF, -97.9 ps at SS (sign-off; 155 to 174 endpoints) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +188.2 ps (sign-off, func) | -80.2 ps (sign-off, second run; 32 endpoints, tile to channel hops) |
+| hold at FF, 8 ps uncertainty | hold slack >= 0 | +6.25 ps (sign-off) | passes at FF; -62.7 ps at SS, -46.1 ps at TT (sign-off, second run; scan inputs into tiles) |
 | shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | +9.19 ns / +6.25 ps (sign-off) | setup passes; hold as in func (sign-off) |
 | port budgets: 400 ps in, 450 ps out, 4.5 ns APB | SDC as the limits say | tile budgets derived from the top (doc/timing_budget.rst) | early sign-off passes on the placed top |
-| clock skew, port registers | sign-off rules | port registers 5.2 ps from the mean, slew 30.7 ps; register skew 46.0 ps SS, 26.3 ps FF (`make clock-report-tile`) | register skew 329 ps at SS (388 to 717 ps), clock slew 257 ps on channel leaves (`make clock-report`, sign-off) |
+| clock skew, port registers | sign-off rules | port registers 5.2 ps from the mean, slew 30.7 ps; register skew 46.0 ps SS, 26.3 ps FF (`make clock-report-tile`) | register skew 185.4 ps at SS (612.6 to 798.0 ps), clock slew 257 ps on channel leaves (`make clock-report`, sign-off) |
 | tile outline 1.2 : 1 from 54% of the scan-swapped area | 1.2, 54% | die 99.360 x 82.890 um, core 97.200 x 80.730 um (1.204), 54.0% at the floorplan, 58% routed | |
 | top outline: array and 10 um channels plus a strip at 52% | channels <= 10 um | | die 228.690 x 866.890 um (198,249 um2), strip 123.840 um |
 | stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
 | routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only (no signal wire on M6) | M2 to M7, no overflow, 0 detailed-routing violations |
 | SLVT share | <= 25% | 17.3% routed | 10.2% synthesized |
-| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | not judged: the check stopped on the netlist (see open items) |
+| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | not finished (see `signoff/pending`) |
 | register file share of tile cell area | < 45% | 27.6% (1,041.9 of 3,779.5 um2, synthesis) | |
 | cells | planned 26,000 tile, 15,000 top | 24,113 synthesized (D = 12) | 19,867 own cells synthesized |
 | throughput | >= 2,800 new well-frames/us | | 2800.0 (`FIGURE new_well_frames_per_us`, top bench workload) |
@@ -103,16 +104,15 @@ The `build/` folder holds every result and is not committed.
 Every miss stands in `signoff/pending` with its figure. In short:
 
 - **Top timing and clock tree.** The channels' register tree spreads its
-  arrivals from 388 to 717 ps at SS: setup -110.1 ps, hold -97.9 ps at SS and
-  -91.4 ps at FF, clock slew 257 ps on its far leaves, 68 data pins over the
-  slew limit at SS. Flat timing (`make flat-timing`) fails on the same paths.
-- **Top netlist checks.** rtl, equiv, structure, crossings, power, ir,
-  gatesim, parasitics and the scan shift simulation stopped on clock buffers
-  named as their nets; the tree now names its nets apart and the top is being
-  rebuilt from the tree.
+  arrivals from 612.6 to 798.0 ps at SS: setup -80.2 ps at SS, clock slew
+  257 ps on its far leaves, 68 data pins over the slew limit at SS. Scan
+  inputs that enter tiles directly miss hold by 62.7 ps at SS. Flat timing
+  (`make flat-timing`) is in `signoff/pending` with its figures.
+- **Top deck (drc), ir and levels** have not finished on the rebuilt top.
 - **Tile assertion before reset.** Gatesim of the top (random start) fires the
   tile's recurrence-window assertion in the first cycle; it must wait for a
-  first reset, a change to `pda_tile.sv` that rebuilds the tile.
+  first reset, a change to `pda_tile.sv` that adds no logic but rebuilds the
+  tile.
 - **RTL freeze** is declared at commit bb425ab (specification, RTL freeze):
   tile die 99.360 x 82.890 um, top die 228.690 x 866.890 um. The tile
   assertion change above is the one change allowed under it.
