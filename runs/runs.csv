@@ -28,3 +28,4 @@ pda_top_signoff_1,2026-12-24,be280ec,top,sign-off,-110.1,-596.2,-97.9,0,,,"bench
 pda_top_route_r4,2026-12-24,937dafc,top,detailed route,,,,0,0,,"rebuilt from the tree with clock nets named NAME_net; 295 hold buffers at global route; 0 violations"
 pda_top_final_r4,2026-12-24,937dafc,top,final,-80.2,-890.8,-71.9,0,,,"flow's report with its SPEF, no unread SPEF nodes now; hold -37.4 ps at FF"
 pda_top_signoff_2,2026-12-24,937dafc,top,sign-off,-80.2,-890.8,-62.7,0,,,"subset (--only, drc left out): rtl, equiv, structure, crossings, parasitics, power, routing pass; slack, clocks, electrical, gatesim open"
+pda_top_flat_r4,2026-12-24,879a924,top,flat timing,-73.6,-702.7,-36.0,,,,"make flat-timing on both final netlists and SPEF; hold -67.5 ps at SS; FLAT FAIL"

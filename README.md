@@ -45,7 +45,7 @@ own reports of the second. Each run is in `runs/runs.csv`.
 | stream pins south in the chunk buffer's order, the rest west | pin file | east-edge pins, clock at mid-height | generated pin file, checked by `check_floorplan_top` |
 | routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only (no signal wire on M6) | M2 to M7, no overflow, 0 detailed-routing violations |
 | SLVT share | <= 25% | 17.3% routed | 10.2% synthesized |
-| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | not finished (see `signoff/pending`) |
+| static IR drop | tile 0.8%, top 2.2% | 0.396% (sign-off) | 0.646% at 266.8 mW with the bump model (sign-off, second run) |
 | register file share of tile cell area | < 45% | 27.6% (1,041.9 of 3,779.5 um2, synthesis) | |
 | cells | planned 26,000 tile, 15,000 top | 24,113 synthesized (D = 12) | 19,867 own cells synthesized |
 | throughput | >= 2,800 new well-frames/us | | 2800.0 (`FIGURE new_well_frames_per_us`, top bench workload) |
@@ -107,8 +107,13 @@ Every miss stands in `signoff/pending` with its figure. In short:
   arrivals from 612.6 to 798.0 ps at SS: setup -80.2 ps at SS, clock slew
   257 ps on its far leaves, 68 data pins over the slew limit at SS. Scan
   inputs that enter tiles directly miss hold by 62.7 ps at SS. Flat timing
-  (`make flat-timing`) is in `signoff/pending` with its figures.
-- **Top deck (drc), ir and levels** have not finished on the rebuilt top.
+  (`make flat-timing`) fails: setup -73.6 ps at SS, hold -67.5 ps at SS and
+  -36.0 ps at FF.
+- **Top deck (drc)** has not finished on the rebuilt top. IR (0.646%) and
+  levels pass.
+- **Top scan shift simulation** traced all 35 chains of the routed top but
+  failed its comparison with the tree stage's chain report, which names nets
+  that hold repair at global route replaced.
 - **Tile assertion before reset.** Gatesim of the top (random start) fires the
   tile's recurrence-window assertion in the first cycle; it must wait for a
   first reset, a change to `pda_tile.sv` that adds no logic but rebuilds the
