@@ -87,7 +87,7 @@ $(TILE_BUILD)/floorplan/stage.done: $(TILE_BUILD)/floorplan/inputs.sha256
 $(TILE_BUILD)/place/inputs.sha256: $(TILE_BUILD)/floorplan/stage.done FORCE
 	$(call hash_inputs,$< $(TILE_SDC) $(TILE_LIB) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/connect.tcl \
 	  $(TILE_FLOW)/check.tcl $(TILE_FLOW)/report.tcl $(TILE_FLOW)/floorplan_rules.toml \
-	  $(wildcard $(ROOT)/scripts/check_* $(ROOT)/scripts/*.py $(ROOT)/scripts/*.tcl) \
+	  $(addprefix $(ROOT)/scripts/,check_floorplan check_slvt pdlib.py odb_facts.tcl) \
 	  $(foreach mode,$(TILE_MODES),$(ROOT)/constraints/pda_tile.$(mode).sdc),\
 	  $(call config_section,$(TILE_CONFIG),placement))
 
@@ -199,6 +199,9 @@ test-checks: $(TILE_BUILD)/place/stage.done
 	$(call expect_failure,unconstrained,$(tile_check) CHECK_SDC=$(ROOT)/tests/cases/flow_unconstrained.sdc \
 	  RUN_LOG_NAME_STEM=unconstrained)
 	$(call expect_failure,abstract_lef,$(TILE_FLOW)/abstract_lef.py $(ROOT)/tests/cases/flow_tile_m6.def /dev/null)
+	GOOD_ODB=$(TILE_BUILD)/place/pda_tile.odb BAD_ODB=$(TILE_BUILD)/checks/regfile_heavy.odb \
+	  openroad -no_init -no_splash -exit $(ROOT)/tests/cases/flow_regfile_heavy_odb.tcl > /dev/null
+	$(call expect_failure,regfile_share_odb,$(ROOT)/scripts/check_regfile_share --odb $(TILE_BUILD)/checks/regfile_heavy.odb)
 	$(call expect_failure,flat_timing,$(ROOT)/scripts/flat_timing --judge --work $(ROOT)/tests/cases/flow_flat_bad)
 	for fault in supply placement; do \
 	  BREAK_FROM=$(TILE_BUILD)/place/pda_tile.odb BREAK_WHAT=$$fault BREAK_TO=$(TILE_BUILD)/checks/$$fault.odb \
@@ -218,6 +221,9 @@ clean-tile:
 .PHONY: sim-scan-tile sim-scan-top four-state
 sim-scan-tile: $(TILE_BUILD)/final/stage.done
 	$(ROOT)/scripts/sim_scan_shift $(TILE_BUILD)/final/pda_tile.odb tile --chains $(TILE_BUILD)/cts/scan_chains.txt --work $(ROOT)/build/dft/scan_shift_tile
+	mkdir -p $(TILE_BUILD)/checks
+	$(call expect_failure,scan_en_gap,$(ROOT)/scripts/sim_scan_shift $(TILE_BUILD)/final/pda_tile.odb tile \
+	  --chains $(TILE_BUILD)/cts/scan_chains.txt --scan-en-gap 4 --work $(ROOT)/build/dft/scan_shift_tile_gap4)
 
 sim-scan-top: $(TOP_BUILD)/final/stage.done
 	$(ROOT)/scripts/sim_scan_shift $(TOP_BUILD)/final/pda_top.odb top --chains $(TOP_BUILD)/cts/scan_chains.txt --tile $(TILE_BUILD)/final/pda_tile.odb --tile-chains $(TILE_BUILD)/cts/scan_chains.txt \
@@ -226,6 +232,19 @@ sim-scan-top: $(TOP_BUILD)/final/stage.done
 four-state:
 	$(ROOT)/scripts/sim_four_state tile --work $(ROOT)/build/dft/four_state_tile
 	$(ROOT)/scripts/sim_four_state top --work $(ROOT)/build/dft/four_state_top
+
+# Equivalence proofs of the mutants that no bench run can catch, and one
+# mutant that is not equivalent, which the proof must refuse
+.PHONY: formal test-formal
+formal:
+	rm -rf $(ROOT)/build/formal
+	$(ROOT)/formal/run --work $(ROOT)/build/formal
+
+test-formal:
+	mkdir -p $(TILE_BUILD)/checks
+	rm -rf $(ROOT)/build/formal_bad
+	$(call expect_failure,formal,$(ROOT)/formal/run mutant_top_99 --text last_slot --mutant "1'b0" \
+	  --work $(ROOT)/build/formal_bad)
 
 # Clock skew and insertion delay of each routed level at the slow and fast
 # corners, one corner a session, into build/clocks/LEVEL_CORNER.txt
@@ -275,8 +294,8 @@ flat-timing: $(TOP_BUILD)/final/stage.done $(TILE_BUILD)/final/stage.done
 # layouts, into build/final_checks. The tile's utilization may rise from the
 # floorplan's 54% by the tree, hold buffers and repair: up to 10 points, a
 # routability bound of this project's (the specification sets the 54% at the
-# floorplan only). The register-file share reads the synthesized netlist,
-# since the final netlist is flat and keeps no module.
+# floorplan only). The register-file share is read on the synthesized netlist
+# and on the final layout, by the register file's instance names.
 FINAL_CHECKS := $(ROOT)/build/final_checks
 
 .PHONY: final-checks
@@ -286,17 +305,28 @@ final-checks: $(TILE_BUILD)/final/stage.done $(TOP_BUILD)/final/stage.done
 	  | tee $(FINAL_CHECKS)/utilization_tile.txt
 	$(ROOT)/scripts/check_floorplan $(TILE_FLOW)/floorplan_rules.toml $(TILE_BUILD)/final/pda_tile.odb \
 	  | tee $(FINAL_CHECKS)/floorplan_tile.txt
-	$(ROOT)/scripts/check_floorplan_top $(TOP_BUILD)/final/pda_top.odb | tee $(FINAL_CHECKS)/floorplan_top.txt
+	$(ROOT)/scripts/check_floorplan_top --stage final $(TOP_BUILD)/final/pda_top.odb | tee $(FINAL_CHECKS)/floorplan_top.txt
 	$(ROOT)/scripts/check_slvt tile=$(TILE_BUILD)/final/pda_tile.odb top=$(TOP_BUILD)/final/pda_top.odb \
 	  | tee $(FINAL_CHECKS)/slvt.txt
 	$(ROOT)/scripts/check_regfile_share $(TILE_BUILD)/synth/pda_tile.v | tee $(FINAL_CHECKS)/regfile_share.txt
+	$(ROOT)/scripts/check_regfile_share --odb $(TILE_BUILD)/final/pda_tile.odb | tee $(FINAL_CHECKS)/regfile_share_layout.txt
 
 # Every level to GDS, then the sign-off command and the project's own checks.
-.PHONY: signoff
-signoff: final-tile final-top
-	cd $(ROOT) && signoff run signoff/pda_tile.toml -j $(NUM_CORES) --out build/signoff/pda_tile
-	cd $(ROOT) && signoff run signoff/pda_top.toml -j $(NUM_CORES) --out build/signoff/pda_top
-	$(MAKE) -f $(ROOT)/Makefile four-state sim-scan-tile sim-scan-top clock-report flat-timing final-checks
+# Each sign-off log ends in its verdict; a level that is not signed off stops
+# nothing here, since its open items are listed.
+SIGNOFF_OUT := $(ROOT)/build/signoff
+
+.PHONY: signoff signoff-tile signoff-top
+signoff: final-tile final-top abstract-tile abstract-top
+	$(MAKE) -f $(ROOT)/Makefile signoff-tile signoff-top
+	$(MAKE) -f $(ROOT)/Makefile formal four-state sim-scan-tile sim-scan-top clock-report flat-timing final-checks check-handoff
+	grep -h '^SIGNOFF' $(SIGNOFF_OUT)/pda_tile.log $(SIGNOFF_OUT)/pda_top.log
+
+signoff-tile signoff-top: signoff-%:
+	mkdir -p $(SIGNOFF_OUT)
+	cd $(ROOT) && signoff run signoff/pda_$*.toml -j $(NUM_CORES) --out build/signoff/pda_$* --record \
+	  | tee $(SIGNOFF_OUT)/pda_$*.log
+	tail -n 1 $(SIGNOFF_OUT)/pda_$*.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 # Hand-off views, one folder per level
 HANDOFF := $(ROOT)/build/handoff
@@ -304,8 +334,14 @@ HANDOFF := $(ROOT)/build/handoff
 .PHONY: handoff handoff-tile handoff-top
 handoff: handoff-tile handoff-top
 
+# Each level's sign-off report and verdict go with its views.
+handoff_signoff = test -s $(SIGNOFF_OUT)/$(1)/report.json && test -s $(SIGNOFF_OUT)/$(1).log && \
+	  cp $(SIGNOFF_OUT)/$(1)/report.json $(HANDOFF)/$(1)/signoff_report.json && \
+	  tail -n 1 $(SIGNOFF_OUT)/$(1).log > $(HANDOFF)/$(1)/signoff_verdict.txt
+
 handoff-tile: $(TILE_BUILD)/abstract/stage.done $(TILE_BUILD)/final/stage.done
 	mkdir -p $(HANDOFF)/pda_tile
+	$(call handoff_signoff,pda_tile)
 	cp $(TILE_BUILD)/final/pda_tile.gds $(TILE_BUILD)/abstract/pda_tile.lef $(TILE_BUILD)/abstract/pda_tile_*.lib \
 	  $(TILE_BUILD)/abstract/pda_tile.v $(TILE_BUILD)/abstract/pda_tile.spef $(HANDOFF)/pda_tile/
 	cp $(ROOT)/constraints/pda_tile.func.sdc $(ROOT)/constraints/pda_tile.shift.sdc $(ROOT)/constraints/pda_tile.sdc \
@@ -313,6 +349,7 @@ handoff-tile: $(TILE_BUILD)/abstract/stage.done $(TILE_BUILD)/final/stage.done
 
 handoff-top: $(TOP_BUILD)/abstract/stage.done $(TOP_BUILD)/final/stage.done
 	mkdir -p $(HANDOFF)/pda_top
+	$(call handoff_signoff,pda_top)
 	cp $(TOP_BUILD)/floorplan/pda_top.pins.tcl $(HANDOFF)/pda_top/
 	cp $(TOP_BUILD)/final/pda_top.gds $(TOP_BUILD)/abstract/pda_top.lef $(TOP_BUILD)/abstract/pda_top_*.lib \
 	  $(HANDOFF)/pda_top/
@@ -320,3 +357,20 @@ handoff-top: $(TOP_BUILD)/abstract/stage.done $(TOP_BUILD)/final/stage.done
 	cp $(TOP_BUILD)/final/6_final.spef $(HANDOFF)/pda_top/pda_top.spef
 	cp $(ROOT)/constraints/pda_top.func.sdc $(ROOT)/constraints/pda_top.shift.sdc $(ROOT)/constraints/pda_top.sdc \
 	  $(HANDOFF)/pda_top/
+
+# The views against each other: the top's LEF pins against its pin file, every
+# netlist port in LEF and Liberty, and the tile views that the top was built on
+# against the tile's handed-off views
+.PHONY: check-handoff test-check-handoff
+check-handoff: handoff
+	mkdir -p $(FINAL_CHECKS)
+	$(ROOT)/scripts/check_handoff --tile-handoff $(HANDOFF)/pda_tile --top-handoff $(HANDOFF)/pda_top \
+	  --tile-abstract $(TILE_BUILD)/abstract | tee $(FINAL_CHECKS)/handoff.txt
+
+test-check-handoff: handoff
+	mkdir -p $(TILE_BUILD)/checks
+	$(ROOT)/tests/cases/flow_handoff_bad.py $(HANDOFF)/pda_tile $(HANDOFF)/pda_top $(TILE_BUILD)/abstract \
+	  $(TILE_BUILD)/checks/handoff_bad
+	$(call expect_failure,handoff,$(ROOT)/scripts/check_handoff --tile-handoff $(TILE_BUILD)/checks/handoff_bad/pda_tile \
+	  --top-handoff $(TILE_BUILD)/checks/handoff_bad/pda_top --tile-abstract $(TILE_BUILD)/checks/handoff_bad/tile_abstract)
+	grep -o '^FAIL [^:]*' $(TILE_BUILD)/checks/handoff.log | diff - $(TILE_BUILD)/checks/handoff_bad/expected_failures

@@ -41,6 +41,11 @@ if {![info exists top_views] || !$top_views} {
 }
 set_load 5 [all_outputs]
 
+# Slew limit of every pin at the slow corner. The cells' Liberty sets 320 ps on
+# input pins only and the tile's views set none, so a net that drives only tile
+# pins had no limit in the flow, while sign-off holds its driver to 320 ps too.
+set_max_transition 320 [current_design]
+
 # chunk and segment streams, clk
 set core [at_mean_arrival clk]
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready}]
@@ -69,6 +74,19 @@ set scan_core_outputs [delete_from_list $scan_core_outputs $scan_apb_output]
 set scan_budget [expr {$top_mode eq "shift" ? 4000 : 400}]
 set_input_delay {*}$core -max $scan_budget $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
+if {$top_mode eq "flow"} {
+  # The chain inputs into the tiles go straight to a tile pin. The flow, with
+  # both corners in one session, measures their hold against a reference
+  # register chosen for both corners, and sign-off, one corner a session,
+  # against one chosen for its corner: the fast corner read 14 ps worse at
+  # sign-off, and flat timing 1 ps worse again. The flow repairs them with
+  # 20 ps more hold in hand.
+  set tile_scan_inputs [list]
+  for {set chain 0} {$chain < 32} {incr chain} {
+    lappend tile_scan_inputs [get_ports "scan_in\[$chain\]"]
+  }
+  set_input_delay {*}$core -min -20 $tile_scan_inputs
+}
 set_output_delay {*}$core -max $scan_budget $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
 set_input_delay {*}$apb -max 4000 $scan_apb_input
@@ -76,8 +94,12 @@ set_input_delay {*}$apb -min 0 $scan_apb_input
 set_output_delay {*}$apb -max 4000 $scan_apb_output
 set_output_delay {*}$apb -min 0 $scan_apb_output
 if {$top_mode eq "flow"} {
-  # scan_en switches only between shift cycles at 100 MHz, so the flow, which
-  # runs the clocks at their functional rates, gives it the shift period.
+  # scan_en changes only while clk runs at the shift rate, and the first clk
+  # edge after a change comes one shift period (10 ns) later or more
+  # (doc/interface.rst, Scan; asserted by the scan shift simulation). The flow,
+  # which runs the clocks at their functional rates, gives it that period.
+  # Sign-off needs no exception: its func mode holds scan_en at 0 and its
+  # shift mode runs the clocks at the shift rate.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9 -hold -from [get_ports scan_en]
 

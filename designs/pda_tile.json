@@ -35,7 +35,8 @@
       "+test=tile_saturate",
       "+test=tile_negative",
       "+test=gaps +seed=3",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=reset +seed=12 +reset_cycles=1 +resets=8"
     ],
     "timescale": "1ns/1ps"
   },

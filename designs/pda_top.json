@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 26,
+    "seconds": 29,
     "plusargs": [
       "+test=workload",
       "+test=seam",

@@ -9,11 +9,13 @@ patience = 4
 tile_views = "build/pda_tile/abstract"
 tile_gds = "build/pda_tile/final/pda_tile.gds"
 tile_lef = "build/pda_tile/abstract/pda_tile.lef"
+# The finished top; -D points it at a kept copy of an earlier build.
+top_final = "build/pda_top/final"
 
 [files]
 synth = "build/pda_top/synth/pda_top.v"
-odb = "build/pda_top/final/pda_top.odb"
-gds = "build/pda_top/final/pda_top.gds"
+odb = "$top_final/pda_top.odb"
+gds = "$top_final/pda_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -13,30 +13,6 @@ proc design_cell_area {} {
   return $area
 }
 
-# Die and core boxes in um for a core of area / utilization with width = aspect x height,
-# the core snapped to whole sites and rows and the margin to the M2 row grid.
-proc outline_for_area {area utilization aspect margin} {
-  set block [ord::get_db_block]
-  foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-  }
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set site_width [expr {double([$site getWidth]) / $dbu}]
-  set row_height [expr {double([$site getHeight]) / $dbu}]
-  set core_area [expr {$area / ($utilization / 100.0)}]
-  set height [expr {sqrt($core_area / $aspect)}]
-  set rows [expr {int(round($height / $row_height))}]
-  set height [expr {$rows * $row_height}]
-  set sites [expr {int(round($core_area / $height / $site_width))}]
-  set width [expr {$sites * $site_width}]
-  set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-  set die [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-  utl::info FLW 920 [format "Outline: cell area %.1f um2 at %.1f%% gives a core of %.3f x %.3f um (%d rows)." \
-    $area $utilization $width $height $rows]
-  return [list $die $core]
-}
-
 # Tracks of a routing layer across an edge, in um.
 proc edge_tracks {layer_name edge} {
   set block [ord::get_db_block]

@@ -36,9 +36,11 @@ export ABC_AREA = 0
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
-export TILE_UTILIZATION = 54
-export TILE_ASPECT = 1.2
-export TILE_MARGIN = 1.08
+# The frozen outline: a core of 1,802 sites x 300 rows (97.308 x 81.000 um)
+# with a margin of 1.08 um, set at RTL freeze from 54% utilization at an
+# aspect of 1.2 (doc/floorplan.rst, Tile outline).
+export TILE_DIE_AREA = 0 0 99.468 83.160
+export TILE_CORE_AREA = 1.08 1.08 98.388 82.08
 export MIN_ROUTING_LAYER = M2
 # Signals stay on M5 and below; M6 carries only the supply straps, which are
 # the tile's supply pins. The top's global router blocks the layer above a

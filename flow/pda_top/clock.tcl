@@ -210,23 +210,53 @@ proc ungated {net root} {
   return 1
 }
 
-# Each SRAM's clock pin goes on the leaf, among those within reach, whose
-# arrival is nearest the mean arrival of the registers that feed the SRAM: the
-# nearest leaf alone clocked one SRAM 225 ps after its write data's registers,
-# a hold miss of 144 ps at FF.
+# Each SRAM's clock comes ahead of the registers that feed it. Its inputs
+# need 50 ps of hold in its view at every corner; clocked level with those
+# registers, hold repair put about 5,000 delay buffers on the write data,
+# address and enables, 60% of the top's hold buffers. The clock pin gets a
+# buffer of its own beside it, fed from the net of the strip's tree, within
+# reach and taken by no other SRAM, whose arrival plus that buffer comes
+# nearest TOP_SRAM_CLOCK_LEAD ps (slow corner) before the mean arrival of the
+# feeding registers. The write side gives that lead up from its setup, where
+# one register and an inverter leave most of the period; the read side gains it.
+# On a leaf itself, two SRAMs 58 um off made that leaf's clock slew the worst
+# of the top (64.5 ps at TT at sign-off).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaves [dict create]
-set root_net [get_nets [$branch getName]]
-foreach name [dict get $groups strip] {
-  set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  if {[ungated $net $root_net]} {
-    set db_net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaves $db_net [list [get_property $pin arrival_max_rise] {*}[pin_center $pin]]
+set root_net [[ord::get_db_block] findNet [$branch getName]]
+
+# The strip tree's nets below the branch, with the driver's late arrival and
+# the places of the driver and the loads
+proc tree_nets {root} {
+  set found [dict create]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [box_center [$iterm getBBox]]
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend queue $next }
+      }
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    dict set found [$net getName] [list $arrival $places]
   }
+  return $found
 }
+set candidates [tree_nets $root_net]
+
+# The SRAM buffer and the wire to it took 45 to 60 ps at the slow corner with
+# placement parasitics. The arrival reached is measured and reported below.
+set sram_buffer_delay 50.0
 set sram_reach 60.0
+set taken {}
+set sram_buffers {}
 foreach pin $sram_pins {
   lassign [pin_center $pin] x y
   set sram [get_cells -of_objects $pin]
@@ -235,35 +265,43 @@ foreach pin $sram_pins {
   if {![llength $feeding]} {
     utl::error FLW 956 "No register feeds [get_full_name $sram]."
   }
-  set target [mean_arrival $feeding]
+  set feeding_arrival [mean_arrival $feeding]
+  set target [expr {$feeding_arrival - $::env(TOP_SRAM_CLOCK_LEAD)}]
   set best ""
   set best_cost 1e9
   set nearest_distance 1e9
-  dict for {net sinks} $leaves {
+  dict for {name candidate} $candidates {
+    if {$name in $taken} continue
+    lassign $candidate arrival places
     set distance 1e9
-    set arrival 0.0
-    foreach sink $sinks {
-      lassign $sink sink_arrival sink_x sink_y
-      set arrival [expr {$arrival + $sink_arrival / [llength $sinks]}]
-      set distance [expr {min($distance, abs($sink_x - $x) + abs($sink_y - $y))}]
+    foreach place $places {
+      lassign $place px py
+      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
     }
     set nearest_distance [expr {min($nearest_distance, $distance)}]
     if {$distance > $sram_reach} continue
-    set cost [expr {abs($arrival - $target)}]
+    set cost [expr {abs($arrival + $sram_buffer_delay - $target)}]
     if {$cost < $best_cost} {
-      set best $net
+      set best $name
       set best_cost $cost
       set best_distance $distance
       set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    utl::error FLW 957 [format "No clock leaf within %.0f um of %s; the nearest is %.1f um away." \
+    utl::error FLW 957 [format "No clock net within %.0f um of %s; the nearest is %.1f um away." \
       $sram_reach [get_full_name $pin] $nearest_distance]
   }
-  [sta::sta_to_db_pin $pin] connect $best
-  utl::info FLW 951 [format "%s on %s, %.1f um away: leaf at %.1f ps, its %d feeding registers at %.1f ps." \
-    [get_full_name $pin] [$best getName] $best_distance $best_arrival [llength $feeding] $target]
+  lappend taken $best
+  set index [top_instance_index [get_full_name $sram]]
+  set buffer_net [clock_buffer clock_sram_$index [list $x $y] [[ord::get_db_block] findNet $best]]
+  [sta::sta_to_db_pin $pin] connect $buffer_net
+  lappend sram_buffers $index $pin $feeding_arrival $best $best_distance $best_arrival
+}
+estimate_parasitics -placement
+foreach {index pin feeding_arrival net distance net_arrival} $sram_buffers {
+  utl::info FLW 951 [format "%s from %s, %.1f um away (%.1f ps) through clock_sram_%d: clock at %.1f ps, its feeding registers at %.1f ps." \
+    [get_full_name $pin] $net $distance $net_arrival $index [get_property $pin arrival_max_rise] $feeding_arrival]
 }
 delete_clock -all
 detailed_placement

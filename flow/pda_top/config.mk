@@ -46,6 +46,9 @@ export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 
 # floorplan
+# The frozen outline (doc/floorplan.rst, Frozen outline): the tile array with
+# its channels, and a south strip set at RTL freeze from 52% utilization.
+export TOP_DIE_AREA = 0 0 228.906 868.696
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -61,6 +64,7 @@ export HOLD_SLACK_MARGIN = 10
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/connect.tcl
 export TNS_END_PERCENT = 100
 
@@ -76,6 +80,9 @@ export TOP_TILE_SLOW_LIB
 export CTS_BUF_DISTANCE = 60
 # Slew margin of repair_design after the tree and at global route, in percent
 export TOP_SLEW_MARGIN = 20
+# Lead of each SRAM's clock over the registers that feed it, in ps at the slow
+# corner (flow/pda_top/clock.tcl)
+export TOP_SRAM_CLOCK_LEAD = 80
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl

@@ -62,11 +62,11 @@ $(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/stage.done $(TOP_TILE_S
 $(TOP_BUILD)/floorplan/stage.done: $(TOP_BUILD)/floorplan/inputs.sha256
 	$(call stage_start,$(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/synth/1_2_yosys.sdc)
 	$(call orfs_top,floorplan) do-1_synth do-floorplan
-	$(ROOT)/scripts/check_floorplan_top $(@D)/2_floorplan.odb | tee $(@D)/check_floorplan.txt
+	$(ROOT)/scripts/check_floorplan_top --stage floorplan $(@D)/2_floorplan.odb | tee $(@D)/check_floorplan.txt
 	$(call stage_end)
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/floorplan/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_LIB) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/connect.tcl $(TOP_FLOW)/check.tcl $(TOP_FLOW)/report.tcl,\
+	$(call hash_inputs,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_LIB) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/connect.tcl $(TOP_FLOW)/check.tcl $(TOP_FLOW)/report.tcl,\
 	  $(call config_section,$(TOP_CONFIG),placement))
 
 $(TOP_BUILD)/place/stage.done: $(TOP_BUILD)/place/inputs.sha256
@@ -86,12 +86,16 @@ $(TOP_BUILD)/place/stage.done: $(TOP_BUILD)/place/inputs.sha256
 	$(ROOT)/scripts/check_slvt top=$(@D)/pda_top.odb | tee $(@D)/slvt.txt
 	$(call stage_end)
 
-# Timing with the tree built, in each mode at both corners, into timing_MODE.txt
+# Timing with the tree built, in each mode at each corner in a session of its
+# own, as sign-off judges, into timing_MODE.txt
 define top_timing_reports
 	for mode in $(TOP_MODES); do \
-	  $(call orfs_top,$(1)) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl REPORT_PARASITICS=$(2) \
-	    REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null; \
-	  grep -v 'STA-1[12]1[12]' $(@D)/logs/timing_$$mode.log > $(@D)/timing_$$mode.txt; \
+	  rm -f $(@D)/timing_$$mode.txt; \
+	  for corner in slow fast; do \
+	    $(call orfs_top,$(1)) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl REPORT_PARASITICS=$(2) CORNERS=$$corner \
+	      REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$${mode}_$$corner > /dev/null; \
+	    grep -v 'STA-1[12]1[12]\|^read_liberty' $(@D)/logs/timing_$${mode}_$$corner.log >> $(@D)/timing_$$mode.txt; \
+	  done; \
 	done
 endef
 
@@ -115,18 +119,26 @@ $(TOP_BUILD)/cts/stage.done: $(TOP_BUILD)/cts/inputs.sha256
 TOP_ROUTE_SETUP_MARGIN := 30
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_LIB) $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/clock_balance.tcl,\
+	$(call hash_inputs,$< $(TOP_LIB) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_FLOW)/grt.tcl \
+	  $(TOP_FLOW)/route_prep.tcl $(TOP_FLOW)/clock_balance.tcl,\
 	  $(call config_section,$(TOP_CONFIG),routing) 'setup margin $(TOP_ROUTE_SETUP_MARGIN)')
 
 $(TOP_BUILD)/route/stage.done: $(TOP_BUILD)/route/inputs.sha256
 	$(call stage_start,$(TOP_BUILD)/cts/4_cts.odb $(TOP_BUILD)/cts/4_cts.sdc)
+	$(call orfs_top,route) run RUN_SCRIPT=$(TOP_FLOW)/route_prep.tcl RUN_LOG_NAME_STEM=5_0_route_prep > /dev/null
+	grep 'FLW-0947' $(@D)/logs/5_0_route_prep.log
 	$(call orfs_top,route) SETUP_SLACK_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) do-route
 	cp $(@D)/5_route.odb $(@D)/pda_top.odb
 	$(call stage_end)
 
-# The timing ECO on the finished top keeps 5 ps of setup and hold in hand: its
-# new nets are judged by global-route estimates until the final extraction.
-TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+# The finished top is judged one corner a session with the flow's constraints,
+# the fast corner first, and the timing ECO runs at a corner only on a miss
+# there: negative setup, hold under the ECO's margin, or a slew over its limit. It keeps 5 ps of setup in hand, since its new nets are judged by
+# global-route estimates until it extracts the top again, and 10 ps of hold:
+# flat timing read the top's paths into tile registers 7 ps worse than the top
+# alone on the tile's fast view.
+TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/stage.done FORCE
 	$(call hash_inputs,$< $(TOP_LIB) $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/eco.tcl $(wildcard $(TOP_TILE_GDS)),\
@@ -135,9 +147,20 @@ $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/stage.done FORCE
 $(TOP_BUILD)/final/stage.done: $(TOP_BUILD)/final/inputs.sha256
 	$(call stage_start,$(TOP_BUILD)/route/5_route.odb $(TOP_BUILD)/route/5_route.sdc)
 	$(call orfs_top,final) do-finish
-	$(call orfs_top,final) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl $(TOP_ECO_MARGINS) RUN_LOG_NAME_STEM=6_eco > /dev/null
-	grep -q FLW-0983 $(@D)/logs/6_eco.log
-	grep 'FLW-098[0-2]' $(@D)/logs/6_eco.log
+	rm -f $(@D)/eco_judge.txt
+	for corner in fast slow; do \
+	  $(call orfs_top,final) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl REPORT_PARASITICS=spef CORNERS=$$corner \
+	    REPORT_ODB=$(@D)/6_1_fill.odb REPORT_SDC=$(TOP_SDC) RUN_LOG_NAME_STEM=eco_judge_$$corner > /dev/null; \
+	  grep "^$$corner: setup worst" $(@D)/logs/eco_judge_$$corner.log | tee -a $(@D)/eco_judge.txt > $(@D)/eco_judge_$$corner.txt; \
+	  test -s $(@D)/eco_judge_$$corner.txt; \
+	  if awk '{ if ($$4 + 0 < 0 || $$11 + 0 < $(TOP_ECO_HOLD_MARGIN) || $$19 + 0 > 0) miss = 1 } END { exit !miss }' \
+	      $(@D)/eco_judge_$$corner.txt; then \
+	    $(call orfs_top,final) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl CORNERS=$$corner $(TOP_ECO_MARGINS) \
+	      RUN_LOG_NAME_STEM=6_eco_$$corner > /dev/null; \
+	    grep -q FLW-0983 $(@D)/logs/6_eco_$$corner.log; \
+	    grep 'FLW-098[0-24]' $(@D)/logs/6_eco_$$corner.log | tee -a $(@D)/eco_judge.txt; \
+	  else echo "ECO: no miss at the $$corner corner" | tee -a $(@D)/eco_judge.txt; fi; \
+	done
 	$(call orfs_top,final) do-6_report do-gds
 	cp $(@D)/6_final.odb $(@D)/pda_top.odb
 	cp $(@D)/6_final.gds $(@D)/pda_top.gds
@@ -188,15 +211,18 @@ power-sources-top: $(TOP_BUILD)/floorplan/stage.done
 	$(TOP_FLOW)/power_sources.py $(TOP_BUILD)/floorplan/pda_top.bumps.toml $(ROOT)/signoff/pda_top.toml
 
 check-floorplan-top: $(TOP_BUILD)/floorplan/stage.done
-	$(ROOT)/scripts/check_floorplan_top $(TOP_BUILD)/floorplan/2_floorplan.odb
+	$(ROOT)/scripts/check_floorplan_top --stage floorplan $(TOP_BUILD)/floorplan/2_floorplan.odb
 
 # The floorplan check must fail on its bad input.
 test-checks-top: $(TOP_BUILD)/floorplan/stage.done
 	GOOD_ODB=$(TOP_BUILD)/floorplan/2_floorplan.odb BAD_ODB=$(TOP_BUILD)/floorplan_bad.odb \
 	  openroad -no_init -exit $(ROOT)/tests/cases/flow_floorplan_top_bad.tcl > $(TOP_BUILD)/floorplan_bad.log
-	if $(ROOT)/scripts/check_floorplan_top $(TOP_BUILD)/floorplan_bad.odb > $(TOP_BUILD)/expect_failure.log; then \
-	  echo "check_floorplan_top passed a bad input"; exit 1; \
-	else grep FAIL $(TOP_BUILD)/expect_failure.log; echo "check_floorplan_top failed on its bad input, as it should"; fi
+	for stage in floorplan final; do \
+	  if $(ROOT)/scripts/check_floorplan_top --stage $$stage $(TOP_BUILD)/floorplan_bad.odb > $(TOP_BUILD)/expect_failure_$$stage.log; then \
+	    echo "check_floorplan_top --stage $$stage passed a bad input"; exit 1; \
+	  else grep FAIL $(TOP_BUILD)/expect_failure_$$stage.log; \
+	    echo "check_floorplan_top --stage $$stage failed on its bad input, as it should"; fi; \
+	done
 
 # signoff reads the tile's three views or none. Until the typical one exists,
 # the early runs take the tile without views, and the paths through it go unjudged.

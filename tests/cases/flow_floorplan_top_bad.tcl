@@ -1,5 +1,6 @@
 # Check input for scripts/check_floorplan_top: a top floorplan that breaks its rules.
-# Two stream pins trade places, a tile leaves its column and an SRAM turns away from its pair.
+# Two stream pins trade places, a tile leaves its column, an SRAM turns away from its pair,
+# and the die's south edge moves 20 um north, which shortens the strip and leaves the frozen outline.
 
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
@@ -22,5 +23,8 @@ $tile setLocation [expr {$x + $dbu}] $y
 set sram [$block findInst u_row_2.u_sram.u_macro]
 $sram setPlacementStatus PLACED
 $sram setOrient R0
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [expr {[$die yMin] + 20 * $dbu}] [$die xMax] [$die yMax]]
 
 write_db $::env(BAD_ODB)
