@@ -168,7 +168,8 @@ APB registers
 =============
 
 APB3 with ``apb_pready`` and ``apb_pslverr``. Every access takes at least four
-``pclk`` cycles because it crosses into the ``clk`` domain. Byte addresses:
+``pclk`` cycles because it crosses into the ``clk`` domain. ``apb_pslverr`` is
+0 whenever ``apb_pready`` is 0. Byte addresses:
 
 =======  ================  ====  ==============================================
 address  name              type  content
@@ -265,6 +266,21 @@ transfer follows the write of ``CTRL``. An APB access in the first
 sees the core out of reset (at most 3 ``pclk`` cycles). An access that starts
 in the first ``pclk`` cycle after ``presetn`` rises is held with ``apb_pready``
 at 0 and then completes normally.
+
+Scan
+====
+
+``scan_en`` may change only while ``clk`` runs at the shift rate of 100 MHz
+(10 ns period), and the first rising ``clk`` edge after a change of
+``scan_en`` comes one shift period (10 ns) or more later. A capture cycle
+between load and unload therefore has at least 10 ns from the fall of
+``scan_en`` to the capture edge, and at least 10 ns from the rise of
+``scan_en`` to the first unload edge.
+
+The top's flow constraints rest on this rule. They time the paths from
+``scan_en`` as a multicycle of 10 ``clk`` periods. The scan shift simulation
+asserts the rule at every rising ``clk`` edge, with one capture edge between
+load and unload.
 
 Tile ports (``pda_tile``)
 =========================

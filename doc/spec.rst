@@ -399,6 +399,189 @@ synchronizer's first stage. A tile has two chains. Clock gates are ICG cells
 with SE on ``scan_en``. The ``shift`` mode runs both clocks at 100 MHz with
 ``scan_en`` at 1.
 
+Reset tests
+-----------
+
+The table below maps each sentence of the requirements on resets to the
+bench runs that test it. Runs are named as sign-off names them, after their
+plusargs. Runs marked (tile) are those of ``pda_tile_tb``, the others those
+of ``pda_top_tb``.
+
+Three monitors work in every top run. ``s_axis_tready`` and ``m_axis_tvalid``
+must be 0 from the eighth ``clk`` edge of a core reset on, and no chunk beat
+may be taken after a core reset before ``CTRL.enable`` is written. From the
+fourth ``pclk`` edge of an APB reset to the second edge after it,
+``apb_pready`` must be 0. The tile bench checks in every run that
+``smp_taken`` and ``rec_valid`` are 0 in the cycle after each cycle of reset,
+and that ``smp_taken`` never returns more credits than frame pairs were sent.
+
+We read "a random start state" as the state that random traffic on both
+streams and on the APB leaves behind at a random time. The interface gives the
+tile no minimum reset length of its own, since its ports clear in the cycle
+after every cycle of reset, so the tile runs use the core's 64 cycles and
+single cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Requirement
+     - Run
+     - What the run checks
+   * - The specification says what a reset of one clock domain alone does.
+     - ``test=core_reset,seed=6``
+     - A 300-cycle core reset arrives 150 to 600 beats into group 1, while
+       group 0 may still be in traceback. What comes out of the cut groups
+       must be part of their expected segments. After a second core reset,
+       ``STATUS`` reads 0x2 and every counter 0. Groups 2 and 4, sent after
+       the resets, are checked in full, and every seventh table entry reads
+       back unchanged at the end.
+   * -
+     - ``test=apb_reset,seed=7``
+     - Eleven APB resets while three groups stream. The groups are checked in
+       full, and at the end ``CTRL`` still reads 1 and the counters match the
+       stream, so the core domain ran on.
+   * -
+     - ``test=reset,seed=5`` (tile)
+     - Four resets, each cutting a chunk. The next chunk's records are
+       checked in full.
+   * - No port accepts a transfer while the logic behind it is in reset.
+     - every run of both benches
+     - The monitors above.
+   * -
+     - ``test=core_reset,seed=6``
+     - A ``CTRL`` write 100 cycles into the core reset ends with PSLVERR
+       before the reset ends, and ``s_axis_tready`` stays 0 after the reset
+       until the next ``CTRL`` write.
+   * -
+     - ``test=reset_sweep,seed=9``
+     - An access that ends more than 5.5 ``pclk`` cycles after a core reset
+       began must end with PSLVERR, since it waited for the core.
+   * - Test each reset alone, in mid-traffic.
+     - ``test=core_reset,seed=6``
+     - The core reset alone, once inside a group and once with a segment beat
+       held back by ``m_axis_tready``.
+   * -
+     - ``test=apb_reset,seed=7``
+     - The APB reset alone in ``pclk`` cycles 0 to 9 of ``STATUS``, table and
+       ``INFO`` reads and ``CTRL`` writes, while the chunk and segment streams
+       run. An access that the reset does not abandon must not end with
+       PSLVERR.
+   * -
+     - ``test=reset,seed=5`` (tile), ``test=reset,seed=12,reset_cycles=1,resets=8`` (tile)
+     - Resets at random points inside a chunk, 64 to 73 cycles long in the
+       first run and one cycle long in the second.
+   * - Test an access in the first cycle after each reset ends.
+     - ``test=core_reset,seed=6``
+     - A ``CTRL`` write starts in the first ``pclk`` cycle after ``rst_n``
+       rises. If it ends with PSLVERR, which the interface allows there,
+       ``STATUS`` must show it took no effect, and one of four retries must
+       pass. The chunk stream can't take a beat in that cycle, since
+       ``enable`` is 0 after the reset. Group 2 waits on ``s_axis_`` from the
+       end of the reset, and the monitors check that no beat is taken before
+       the write.
+   * -
+     - ``test=apb_reset,seed=7``
+     - After each APB reset, a table or ``INFO`` read starts in the first
+       ``pclk`` cycle after ``presetn`` rises. It must be held for at least
+       three cycles and then return the right value without PSLVERR.
+   * -
+     - ``test=reset,seed=5`` (tile), ``test=reset,seed=12,reset_cycles=1,resets=8`` (tile)
+     - The next chunk's first frame pair is sent in the first cycle after
+       ``rst_n`` rises, and all its records are checked.
+   * - The specification gives each reset's minimum length. Test the resets
+       at that length.
+     - ``test=core_reset,seed=6``, ``test=reset_sweep,seed=9``,
+       ``test=both_resets,seed=8``
+     - ``rst_n`` low for exactly 64 ``clk`` cycles (6.4 ``pclk`` cycles) in
+       the second reset of the first run and in every reset of the other two.
+       The core resets of ``reset_sweep`` were 64 to 70 cycles long before
+       this table and now take the minimum.
+   * -
+     - ``test=apb_reset,seed=7``, ``test=reset_sweep,seed=9``,
+       ``test=both_resets,seed=8``
+     - ``presetn`` low for exactly 4 ``pclk`` cycles in every APB reset. The
+       APB resets of ``apb_reset`` were 4 to 6 cycles long before this table
+       and now take the minimum.
+   * -
+     - ``test=reset,seed=12,reset_cycles=1,resets=8`` (tile)
+     - Eight single-cycle resets. This run was added for this table.
+   * - Test the resets alone and together from a random start state.
+     - ``test=both_resets,seed=8``
+     - Random chunk beats and cut groups with gaps, a sink ready half the
+       time and random APB accesses run throughout. After 300 to 2,000 cycles
+       a core reset alone, after 300 to 2,000 more an APB reset alone, and
+       after 500 to 6,000 more both resets. Each phase starts its resets
+       0.7 ns before a ``pclk`` edge, so that both resets fall within one
+       ``clk`` cycle. After the core reset, ``STATUS`` reads 0x2,
+       ``CTRL`` 0 and every counter 0. After the APB reset, ``CTRL`` holds
+       the enable last written, or that of a ``CTRL`` write the reset cut.
+       After both, the same reads as after the core reset, then every table
+       entry is written and read back and two groups are checked in full. The
+       two single resets were added to this run for this table.
+   * - Test the resets in each cycle of a transfer between clocks.
+     - ``test=reset_sweep,seed=9``
+     - The APB access is the transfer between ``pclk`` and ``clk``. A core
+       reset alone starts in each ``pclk`` cycle of a table write and of a
+       ``STATUS`` read, from the first cycle to two past the last, once early
+       and once late in the cycle. Then both resets together start in each
+       ``pclk`` cycle of a table write in the same way. A write must have
+       taken effect if it ended without PSLVERR and without being abandoned,
+       and otherwise either took effect or not. ``STATUS`` reads 0x2 after
+       each reset. The sweep with both resets was added to this run for this
+       table.
+   * -
+     - ``test=apb_reset,seed=7``
+     - The APB reset alone in ``pclk`` cycles 0 to 9 of an access, as above.
+
+Mutants
+-------
+
+Sign-off's mutant check leaves one survivor in the tile and two in the top.
+None of them changes an output. Each has a proof in ``formal/`` that compares
+the unchanged RTL with the mutant from the all-zero start that the check
+assumes. ``formal/run`` writes each mutated copy to a scratch folder, runs
+sby with abc pdr and exits non-zero unless every proof passes. A failed,
+undecided or timed-out proof counts as a failure. With ``--line``, ``--text``
+and ``--mutant`` it proves another mutant at a proof's place instead, and on
+one that does change an output, such as bit 1 of the unsaturated Qs, it fails
+with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Mutant
+     - Why no output changes
+     - Proof
+   * - Tile, draw all, 9: ``pda_tile_renorm.sv`` line 41, bit 1 of the Qs
+       saturation value stuck at 0
+     - Yosys reads the saturation value as a two-bit select whose bit 1 is
+       bit 11 of ``SCORE_MIN``, so the mutant writes 0 where Qs saturates
+       downwards. ``Qr`` is at most 510 below ``B = max(Gr, Pr)``, even when a
+       table write changes the transition costs inside a frame, and ``n`` is
+       ``B`` clipped to -765 to 0. So ``Qr - n`` stays at -1,793 or above.
+     - ``mutant_tile_9``: the argmax, the best-base select and both
+       renormalizations, with the lane keys, slot states and costs free
+   * - Top, draw all, 16: ``pda_apb.sv`` line 86, the value after
+       ``if (abort || finish)`` stuck at 1 for ``apb_pslverr``
+     - The stuck bit is the match of case item ``IDLE, WAIT`` in the select
+       of the next ``apb_pslverr``, so ``DRAIN`` takes that item's update too.
+       In ``DRAIN`` both ``abort`` and ``finish`` are 0, and the update holds
+       the value, as the default item does.
+     - ``mutant_top_16``: the APB slave and its mutant, all inputs free
+   * - Top, draw control, 99: ``pda_tile.sv`` line 121, ``!run_q`` stuck at
+       0 in the FIFO pop of ``u_tile_2``
+     - While ``run_q`` is 0 the slot rests on the last one (well B, base 3),
+       since reset puts it there and a period that ends without a pop stops
+       there. So ``!run_q || last_slot`` equals ``last_slot``.
+     - ``mutant_top_99``: a check bound into the unchanged tile, all inputs
+       free, that ``pop`` equals the mutant's pop in every cycle
+
+While working on mutant 16 we gave every top run one more monitor:
+``apb_pslverr`` must be 0 while ``apb_pready`` is 0. The RTL holds this,
+though the interface doesn't state it, and the mutant doesn't break it.
+
 RTL freeze
 ==========
 

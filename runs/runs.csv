@@ -44,3 +44,18 @@ pda_top_signoff_try5c,2026-12-24,0848e08,top,sign-off,,,,,,,"--only lock,design,
 pda_top_flat_r5,2026-12-24,0848e08,top,flat timing,14.7,0,-8.1,,,,"make flat-timing on final_r5 and tile run 7: setup passes in both modes; hold -6.7 ps at SS (6 endpoints), -8.1 ps at FF (5), scan_in to tile registers; FLAT FAIL"
 pda_top_signoff_3,2026-12-24,8f2c785,top,sign-off,7.65,0,-7.4,0,0,4781.8,"every check: 26 passed; open slack (hold -7.4 ps at FF, scan inputs into tiles), clocks (clock slew 64.5 ps at TT), electrical (40 slews at SS); record failed only on its stale pending row; drc 47 min"
 pda_top_signoff_4,2026-12-24,8f2c785,top,sign-off,7.65,0,-7.4,0,0,4781.8,"every check again on the same top: SIGNOFF OPEN, 26 passed; open slack, clocks, electrical; figures equal to run 3; drc 30 min at -j 14"
+pda_tile_signoff_8,2026-12-25,f328175,tile,sign-off,171.8,0,6.5,0,0,4557.2,"every check on the tile built at cd9dfb6 with the frozen outline (final database byte-identical to run 7's): SIGNOFF PASS, 27 passed, goals (die 8,271.8 um2) among them; benches of commit f328175"
+pda_top_place_r6,2026-12-25,09d073b,top,place,99.6,0,-12.4,,,3713.8,"frozen die; 78 hold buffers after placement (SRAM inputs left out until the tree), 1,011 before; placement parasitics, ideal clocks"
+pda_top_cts_r6,2026-12-25,09d073b,top,cts,23.0,0,8.1,,,4229.8,"SRAM clocks 17 to 82 ps ahead of their registers; 2,353 hold buffers (4,904 in r5); 74 slew buffers on 41 nets; one corner a session, placement parasitics"
+pda_top_grt_r6,2026-12-25,09d073b,top,global route,30.7,0,10.0,0,,4276.9,"setup met with the flow's 30 ps margin; 198 hold buffers; 106 slew buffers on 88 nets; 2,629 hold cells in all (9,549 in r5)"
+pda_top_route_r6,2026-12-25,09d073b,top,detailed route,,,,0,0,4276.9,"0 violations, 554,159 um of wire"
+pda_top_final_r6,2026-12-25,8c5cba8,top,final,0.8,0,4.9,0,0,4287.2,"judged one corner a session: hold -42.5 ps at FF before the ECO (tile chain and stream inputs), setup -94.6 ps at SS (record channel); ECO at FF 115 changes on 230 nets (DRT-1231 once, net routed again; 42 markers left), ECO at SS 101 changes on 171 nets, 0 markers at the end; after: setup +0.8 ps SS, hold +4.9 ps SS, +5.0 ps FF"
+pda_top_flat_r6,2026-12-25,8c5cba8,top,flat timing,2.4,0,-2.2,,,,"scripts/flat_timing on final_r6 and tile run 8: setup passes in both modes; hold +4.1 ps at SS, -2.2 ps at FF on 3 endpoints (top channel registers into tile cfg registers); FLAT FAIL"
+pda_top_r7,2026-12-25,4d1c1a9,top,global route,,,,,,,"record stages 1 to 3 fenced in the central channel at half density, constraints read again after the global-route balance: stages placed as intended, but the first global route ran 30 extra iterations against overflow in 35 minutes and was stopped; flow reverted (3aa9f4f)"
+pda_top_signoff_5,2026-12-25,8c5cba8,top,sign-off,0.77,0,4.86,0,0,4287.2,"every check on final_r6: 26 passed, slack and clocks among them (hold +5.04 ps at FF, clock slew 30.1 ps at TT); open electrical (2 slews at 0.341 ns); SIGNOFF FAIL only on the stale pending rows of slack and clocks; drc 55 min at -j 6"
+pda_top_signoff_6,2026-12-25,8b5dd30,top,sign-off,0.77,0,4.86,0,0,4287.2,"every check again on a copy of final_r6 with the pending list updated: SIGNOFF OPEN, 28 passed, electrical open (2 slews at 0.341 ns); drc passes"
+pda_top_grt_r8,2026-12-25,51075b2,top,global route,44.2,0,7.4,0,,4323.4,"placement and tree as r6 (same flow up to them); balance and constraints read again ahead of global route (groups 707.5 to 760.2 ps at SS after 35 buffers); hold repair against the new reference: 680 endpoints, about 860 buffers, 30 minutes, worst +7.4 ps; 102 slew buffers on 85 nets"
+pda_top_route_r8,2026-12-25,51075b2,top,detailed route,,,,0,0,4323.4,"0 violations, 555,158 um of wire"
+pda_top_final_r8,2026-12-25,51075b2,top,final,5.1,0,9.8,0,0,4338.2,"judged one corner a session: FF hold -18.2 ps with the flow's margins (tile chain inputs), SS setup -49.9 ps, 1 slew; ECO at FF 192 changes on 384 nets, ECO at SS 28 changes on 49 nets (slew repair first), both routed to 0 markers; after: setup +5.1 ps SS, hold +21.4 ps SS, +9.8 ps FF, 0 slews over"
+pda_top_flat_r8,2026-12-25,51075b2,top,flat timing,12.0,0,5.0,,,,"scripts/flat_timing on final_r8 and tile run 8: setup and hold pass in both modes at SS and FF (hold +5.0 ps at FF); FLAT PASS"
+pda_top_signoff_7,2026-12-25,51075b2,top,sign-off,5.14,0,9.77,0,0,4338.2,"every check on final_r8: SIGNOFF PASS, 29 passed; setup +5.14 ps SS, hold +9.77 ps FF, worst slew 0.288 ns SS, clock slew 30.1 ps TT, drc 25 min at -j 14 (401 of 2,001 windows, the command's sample for this die)"
