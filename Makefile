@@ -41,7 +41,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 orfs_tile = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   TILE_FILELIST=$(TILE_FILELIST) WORK_HOME=$(TILE_BUILD) OBJECTS_DIR=$(TILE_BUILD)/objects \
   RESULTS_DIR=$(TILE_BUILD)/$(1) LOG_DIR=$(TILE_BUILD)/$(1)/logs REPORTS_DIR=$(TILE_BUILD)/$(1)/reports \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' -j1
 
 # Empties a stage folder but its hash, and seeds it with the previous stage's results.
 define stage_start
@@ -313,20 +313,37 @@ final-checks: $(TILE_BUILD)/final/stage.done $(TOP_BUILD)/final/stage.done
 
 # Every level to GDS, then the sign-off command and the project's own checks.
 # Each sign-off log ends in its verdict; a level that is not signed off stops
-# nothing here, since its open items are listed.
+# nothing here, since its open items are listed. Each level's sign-off waits
+# only for that level's views, so that under make -j2 the tile's sign-off runs
+# while the top is built.
 SIGNOFF_OUT := $(ROOT)/build/signoff
 
 .PHONY: signoff signoff-tile signoff-top
-signoff: final-tile final-top abstract-tile abstract-top
-	$(MAKE) -f $(ROOT)/Makefile signoff-tile signoff-top
-	$(MAKE) -f $(ROOT)/Makefile formal four-state sim-scan-tile sim-scan-top clock-report flat-timing final-checks check-handoff
+signoff: signoff-tile signoff-top
+	$(MAKE) -j1 -f $(ROOT)/Makefile formal four-state sim-scan-tile sim-scan-top clock-report flat-timing final-checks check-handoff
 	grep -h '^SIGNOFF' $(SIGNOFF_OUT)/pda_tile.log $(SIGNOFF_OUT)/pda_top.log
 
+signoff-tile: final-tile abstract-tile
+signoff-top: final-top abstract-top
 signoff-tile signoff-top: signoff-%:
 	mkdir -p $(SIGNOFF_OUT)
 	cd $(ROOT) && signoff run signoff/pda_$*.toml -j $(NUM_CORES) --out build/signoff/pda_$* --record \
 	  | tee $(SIGNOFF_OUT)/pda_$*.log
 	tail -n 1 $(SIGNOFF_OUT)/pda_$*.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+# The release bars on the build that make signoff judged (an open item fails):
+# run after make signoff, without rebuilding; logs in build/release/.
+RELEASE_OUT := $(ROOT)/build/release
+
+.PHONY: release release-tile release-top
+release: release-tile release-top
+
+release-tile release-top: release-%:
+	mkdir -p $(RELEASE_OUT)
+	test -f $(SIGNOFF_OUT)/pda_$*.log
+	cd $(ROOT) && signoff run signoff/pda_$*.toml --release -j $(NUM_CORES) --out build/release/pda_$* \
+	  | tee $(RELEASE_OUT)/pda_$*.log
+	tail -n 1 $(RELEASE_OUT)/pda_$*.log | grep -q '^SIGNOFF PASS'
 
 # Hand-off views, one folder per level
 HANDOFF := $(ROOT)/build/handoff

@@ -30,7 +30,7 @@ orfs_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) \
   WORK_HOME=$(TOP_BUILD) OBJECTS_DIR=$(TOP_BUILD)/objects \
   RESULTS_DIR=$(TOP_BUILD)/$(1) LOG_DIR=$(TOP_BUILD)/$(1)/logs REPORTS_DIR=$(TOP_BUILD)/$(1)/reports \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' -j1
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top power-sources-top pictures-top check-floorplan-top test-checks-top early-top early-top-synth clean-top
 synth-top: $(TOP_BUILD)/synth/stage.done
