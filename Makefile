@@ -246,8 +246,10 @@ test-formal:
 	$(call expect_failure,formal,$(ROOT)/formal/run mutant_top_99 --text last_slot --mutant "1'b0" \
 	  --work $(ROOT)/build/formal_bad)
 
-# Clock skew and insertion delay of each routed level at the slow and fast
-# corners, one corner a session, into build/clocks/LEVEL_CORNER.txt
+# Clock skew and insertion delay of each routed level at the slow, typical and
+# fast corners, one corner a session, into build/clocks/LEVEL_CORNER.txt. The
+# typical corner takes the platform's TT files, and at the top the SRAM's view
+# and the tile's typical view, named for ORFS to expand.
 CLOCKS := $(ROOT)/build/clocks
 
 .PHONY: clock-report clock-report-tile clock-report-top
@@ -255,18 +257,20 @@ clock-report: clock-report-tile clock-report-top
 
 clock-report-tile: $(TILE_BUILD)/final/stage.done
 	mkdir -p $(CLOCKS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs_tile,final) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CORNERS=$$corner CLOCK_LEVEL=pda_tile \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
 	    CLOCK_ODB=$(TILE_BUILD)/final/pda_tile.odb CLOCK_SPEF=$(TILE_BUILD)/final/pda_tile.spef \
 	    CLOCK_SDC=$(ROOT)/constraints/pda_tile.func.sdc CLOCK_OUT=$(CLOCKS)/pda_tile_$$corner.txt \
 	    LOG_DIR=$(CLOCKS)/logs RUN_LOG_NAME_STEM=pda_tile_$$corner > /dev/null; \
 	  cat $(CLOCKS)/pda_tile_$$corner.txt; \
 	done
 
-clock-report-top: $(TOP_BUILD)/final/stage.done
+clock-report-top: $(TOP_BUILD)/final/stage.done $(TOP_TILE_STAMP)
 	mkdir -p $(CLOCKS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs_top,final) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl CORNERS=$$corner CLOCK_LEVEL=pda_top \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TOP_SRAM_LIB) $(TOP_TILE_BUILD)/abstract/pda_tile_typical.lib' \
 	    CLOCK_ODB=$(TOP_BUILD)/final/pda_top.odb CLOCK_SPEF=$(TOP_BUILD)/final/6_final.spef \
 	    CLOCK_SDC=$(ROOT)/constraints/pda_top.func.sdc CLOCK_OUT=$(CLOCKS)/pda_top_$$corner.txt \
 	    CLOCK_TILE_VIEW=$(TOP_TILE_BUILD)/abstract/pda_tile_$$corner.lib \
@@ -320,7 +324,7 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
-	$(MAKE) -j1 -f $(ROOT)/Makefile formal four-state sim-scan-tile sim-scan-top clock-report flat-timing final-checks check-handoff
+	$(MAKE) -j1 -k -f $(ROOT)/Makefile formal four-state sim-scan-tile sim-scan-top clock-report flat-timing final-checks check-handoff
 	grep -h '^SIGNOFF' $(SIGNOFF_OUT)/pda_tile.log $(SIGNOFF_OUT)/pda_top.log
 
 signoff-tile: final-tile abstract-tile
