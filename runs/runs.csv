@@ -59,3 +59,12 @@ pda_top_route_r8,2026-12-25,51075b2,top,detailed route,,,,0,0,4323.4,"0 violatio
 pda_top_final_r8,2026-12-25,51075b2,top,final,5.1,0,9.8,0,0,4338.2,"judged one corner a session: FF hold -18.2 ps with the flow's margins (tile chain inputs), SS setup -49.9 ps, 1 slew; ECO at FF 192 changes on 384 nets, ECO at SS 28 changes on 49 nets (slew repair first), both routed to 0 markers; after: setup +5.1 ps SS, hold +21.4 ps SS, +9.8 ps FF, 0 slews over"
 pda_top_flat_r8,2026-12-25,51075b2,top,flat timing,12.0,0,5.0,,,,"scripts/flat_timing on final_r8 and tile run 8: setup and hold pass in both modes at SS and FF (hold +5.0 ps at FF); FLAT PASS"
 pda_top_signoff_7,2026-12-25,51075b2,top,sign-off,5.14,0,9.77,0,0,4338.2,"every check on final_r8: SIGNOFF PASS, 29 passed; setup +5.14 ps SS, hold +9.77 ps FF, worst slew 0.288 ns SS, clock slew 30.1 ps TT, drc 25 min at -j 14 (401 of 2,001 windows, the command's sample for this die)"
+pda_tile_build_r9,2026-12-25,d5277f5,tile,final,171.8,0,6.5,0,0,4557.2,"make -j2 signoff NUM_CORES=8 in a clean checkout with build/ empty: synthesis to GDS and three timing views in about 50 minutes; figures equal the previous build's"
+pda_tile_signoff_9,2026-12-25,d5277f5,tile,sign-off,171.8,0,6.5,0,0,4557.2,"signoff run --record from make signoff: SIGNOFF PASS, 27 passed; run alongside the top's build"
+pda_tile_release_1,2026-12-25,d5277f5,tile,sign-off,171.8,0,6.5,0,0,4557.2,"make release-tile (signoff run --release -j 6) on the same build: SIGNOFF PASS, 28 passed"
+pda_top_build_r9,2026-12-25,d5277f5,top,global route,44.2,0,7.4,0,,4323.4,"make -j2 signoff: synthesis to global route as r8 (group balance 707.5 to 760.2 ps at SS after 35 buffers, 680 hold endpoints repaired, worst +7.4 ps); detailed route 0 violations"
+pda_top_final_r9,2026-12-25,d5277f5,top,final,5.1,0,9.8,0,0,4338.2,"as r8: before the ECO FF hold -18.2 ps, SS setup -49.9 ps, 1 slew; ECO at FF 192 cells on 384 nets, at SS 28 cells on 49 nets; after: setup +5.1 ps SS, hold +9.8 ps FF"
+pda_top_signoff_8,2026-12-25,d5277f5,top,sign-off,5.14,0,9.77,0,0,4338.2,"signoff run --record from make signoff: SIGNOFF PASS, 29 passed; setup +5.14 ps SS, hold +9.77 ps FF, worst slew 0.288 ns SS, clock slew 30.1 ps TT, port skew 17.7 ps FF, IR 0.85% at 266.5 mW"
+pda_top_release_1,2026-12-25,d5277f5,top,sign-off,5.14,0,9.77,0,0,4338.2,"make release-top (signoff run --release -j 7) on the same build, beside the recorded run: SIGNOFF PASS, 30 passed"
+pda_top_flat_r9,2026-12-25,d5277f5,top,flat timing,12.0,0,5.0,,,,"make flat-timing inside make signoff: setup and hold pass in both modes at SS and FF (hold +5.0 ps at FF); FLAT PASS"
+ci_d5277f5,2026-12-25,d5277f5,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME: 10 passed, 0 failed, 1,009 s"
