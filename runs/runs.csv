@@ -77,3 +77,4 @@ pda_top_1g1_scratch,2026-12-26,3449a74,top,placement,,,,,,,"make place-top NUM_C
 pda_top_1g1_build_r2,2026-12-26,3449a74,top,clock tree,1.6,0,8.3,,,,"make route-top NUM_CORES=8 with the tile of 2f6694d: placed +28.2 ps at 909 ps (ideal clocks), strip's own paths +105.8 ps; one-pass balance left channel groups 18 to 50 ps late; after the tree +1.6 ps SS, hold +8.3 ps FF (placement parasitics); on global-route parasitics tile rows 0 to 3 about 90 ps after rows 4 to 7; stopped in global route (overflow, extra iterations)"
 pda_top_1g1_build_r3,2026-12-26,b8e5156,top,global route,2.4,0,8.5,0,,,"r2's placement (flow of 3449a74), tree and balance by the flow of b8e5156 as it stood then (two tiers, one target), tree with the two-tier balance by hand: after the tree +2.4 ps SS, hold +8.5 ps FF, channel rows +1.1 to +15.7 ps; global route 0 overflow after 16 extra iterations; on its parasitics the strip jumped 139.5 ps and the channel rows ended 103 to 131 ps late; rerun of the capped per-row balance: tiles and strip within 13.7 ps, channel rows 10.1 to 25.7 ps late; stopped in global route"
 pda_top_1g1_build_r4,2026-12-26,b8e5156,top,clock tree,-1.7,-2.9,9.2,,,,"make route-top NUM_CORES=8 from synthesis with the flow of b8e5156 less its placement hold exceptions: 8 registers a leaf gate and the capped per-row balance (channel registers 20 ps early): tiles and strip 704.9 to 706.9 ps; after the tree -1.7 ps SS (m_axis_tready through two placement hold buffers), -1.2 ps on the rst_n bound, hold +9.2 ps FF (placement parasitics)"
+ci_dfd1c53,2026-12-26,dfd1c53,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty environment, niced beside a top build on 8 threads: 15 passed, 0 failed, 1,854 s; longest chain the tile placement on 2 threads (1,395 s) and the three steps that read it; the top benches with four jobs 1,011 and 1,018 s"
