@@ -52,6 +52,13 @@ rows except in the central channel and the west and east margins, so that no
 logic stands where its nets could only cross a tile, which the top routes over
 on M7 alone.
 
+The margins take some of the strip's overflow: in the fifth 1.1 GHz build
+1,650 of the strip's cells stood there, up to 280 um north of the strip.
+Closed to placement by blockages (but for windows at each channel mouth),
+they left the global placer too little room at its routability inflation,
+and it diverged; the clock tree gives their registers heads of their own
+instead (Clock tree).
+
 The array with its channels is 228.906 um wide and
 7 x 93.120 + 83.160 + 10 = 745.000 um tall above the strip.
 
@@ -172,9 +179,17 @@ equal length have equal resistance and coupling. A branch of repeaters, one
 per row pitch, runs south from the root into the 10 um band between the SRAMs
 and tile row 0, where the tree of the strip's registers starts.
 
-The registers up between the tiles, the channel stages above and any other
-register that placement puts there, hang on the tap of the tile row nearest
-in height, which for a stage is the row of the tiles it talks to: each row's
+The registers in the central channel above the strip, the channel stages
+above and any other register that placement puts there, hang on the tap of
+the tile row nearest in height, which for a stage is the row of the tiles it
+talks to. A clock gate counts where the registers it gates stand. The strip's
+registers that placement puts in the west and east margins beside the tiles
+(the APB block's counters, the two east SRAM rows' traceback registers)
+get a head of their own on the nearest row's tap, one for each margin and
+row (``clock_margin_SIDE_ROW``), balanced as the channel groups are. Hung on
+the channel heads (fourth 1.1 GHz build) they made row 0's channel group
+110 ps later than its tiles before any balance; on the strip's tree (fifth
+build) they spread the strip's arrivals from 566 to 971 ps at SS. Each row's
 channel registers have a head buffer of their own on the row's tap net
 (``clock_stage_ROW``), and the tree builder builds a small tree below it. Their
 clock then shares trunk, spine and tap with the tiles' clock pins, and

@@ -298,3 +298,68 @@ can only take delay. Rows 6 and 7 were left early because the balance's
 first round, aimed at 70% of each gap, added nothing and ended the balance;
 it now goes on to the rounds that round to the nearest buffer. The build was
 stopped in the flow's global route at the end of the session.
+
+Fifth build: placement hold exceptions, channel groups by the central channel
+=============================================================================
+
+``make final-top NUM_CORES=8`` in the project's build folder, from the
+floorplan, with the untried changes of the fourth build (no hold repair
+against ideal clocks at the SRAMs' and tiles' inputs and from the data
+inputs after placement; the balance's first round going on when it adds
+nothing), a 35 ps channel lead, and the channel groups drawn again: in the
+fourth build's tree, row 0's channel group of 337 loads held two of row 3's
+SRAM packer clock gates (placed in the channel, 70 um from their 29
+registers each in the strip) and three queue leaf gates over registers in the
+east margin, and its tree was six levels deep against four in the other
+rows, 110 ps later than its tiles' registers before any delay. A clock gate
+now counts where the registers it gates stand, and only the central
+channel's loads join a channel group.
+
+- Placement: the global placer's routability loop again ended without
+  reaching its target (weighted overflow 0.195, 155.6% artificial
+  inflation). The repair after placement still put 497 hold buffers in, on
+  the channel's register-to-register hops (worst -19.1 ps at
+  ``u_channel.gen_south[5].hop[161]``), which the exceptions do not cover;
+  the stream inputs took none. Setup at 909 ps with ideal clocks +1.4 ps at
+  SS (tile 13's ``scan_out[1]`` to its port), after a repair from -104.1 ps
+  on ``u_regs.counter[25]`` to ``counter[26]``.
+- 1,650 of the strip's cells stood in the west and east margins beside the
+  tiles, which have rows for the chain ports' buffers and the clock trunk:
+  the APB block's counters up to y = 400 um and the two east SRAM rows'
+  traceback registers up to y = 300 um, 280 um from the strip. The counter's
+  carry chain ran through eleven buffers along the margin.
+- The tree: the channel groups before any delay were 556.6 to 595.6 ps
+  against their tiles' 598.1 to 600.2 ps, so every row's lead could be set
+  (row 0's group: 229 loads, 587.0 ps). After the two tiers the tiles and
+  the strip stood at 687.1 to 695.4 ps and the channel rows 645.3 to
+  661.7 ps, 26 to 43 ps ahead of their tiles. The queue's 48 leaf gates put
+  their registers -10.0 to +14.1 ps from the strip's mean.
+- But the margin registers, now on the strip's tree, spread the strip's
+  arrivals from 565.9 ps (an SRAM's clock) to 970.6 ps (``u_row_7``'s
+  traceback ring, in the east margin) at SS: hold skew -407.9 ps inside the
+  traceback, 1,280 hold endpoints and 933 hold buffers after the tree,
+  three of them on ``m_axis_tready``'s path to the merge's output
+  registers. Setup after the tree -16.7 ps at SS on the gating check of
+  ``queue_gate_2_leaf_15`` (a leaf gate in the east margin, its enable
+  through two long-wire buffers), hold +9.4 ps at FF.
+
+On global-route parasitics (``route_prep.tcl``) the tile rows 0 to 3 came
+out 41 ps after rows 4 to 7 again (766 against 725 ps); the balance brought
+the tile rows and the strip to 763.2 to 776.3 ps with 11 delay buffers, and
+each row's channel registers to -4.0 to +13.2 ps from their tiles with 15
+(row 0 +9.1, row 1 +13.2), within the 15 ps target: the 35 ps lead was
+enough. The flow's global route was stopped in its extra iterations, since
+the strip's spread would carry into it.
+
+Closing the margins to placement was tried first: placement blockages over
+the east margin and the west margin beside each tile, but for 6 um windows
+at each channel mouth for the chain ports and the clock trunk. They took
+13,349 um2 out of 31,777 um2 of free area (the strip, the central channel
+and the margins), and the global placer, at a target density of 0.6 with
+its routability inflation (+125.6%), diverged after 5,100 iterations
+(``GPL-0305``, overflow stuck at 0.95). The margins stay open. Their
+registers instead get heads of their own on the nearest row's tap, one for
+each margin and row, balanced in the second tier as the channel groups are;
+the queue's leaf gates stay on the strip's tree wherever they stand. On the
+fifth build's placement that makes seven margin groups of 1 to 62 loads
+(233 in all) and leaves 1,920 loads on the strip's tree.

@@ -144,21 +144,57 @@ set branch [clock_buffer clock_branch_$index [list $channel_x $strip_y] $branch]
 # tiles' clock pins, and on-chip variation counts only on the two leaf trees
 # below the tap. In release 1.0 they hung on a second spine from the root, so
 # the whole spine's variation counted against the tile ports' hold.
+#
+# A clock gate is placed by the registers that it gates: in the fourth 1.1 GHz
+# build two of an SRAM packer's clock gates, which placement had put in the
+# channel 70 um from their 29 registers each in the strip, hung on row 0's
+# channel head. Registers that placement puts in the west and east margins
+# beside the tiles (the strip's overflow: the APB block's counters, the east
+# SRAM rows' traceback, queue entries) get a head of their own on the tap of
+# the nearest tile row, one for each margin and row (clock_margin_SIDE_ROW),
+# and are balanced as the channel groups are. On the channel heads (fourth
+# build) they made row 0's channel group 110 ps later than its tiles before
+# any balance; on the strip's tree (fifth build) they spread the strip's
+# arrivals from 566 to 971 ps at SS. The queue's leaf gates stay on the
+# strip's tree wherever they stand (flow/pda_top/queue_gates.tcl).
 set strip_top [dict get $plan strip]
+set channel_west [expr {[lindex [dict get $plan column_x] 0] + [dict get $plan tile_width] - 1.0}]
+set channel_east [expr {[lindex [dict get $plan column_x] 1] + 1.0}]
+set margin_x [dict create west [expr {[lindex [dict get $plan column_x] 0] / 2.0}] \
+  east [expr {([lindex [dict get $plan column_x] 1] + [dict get $plan tile_width] + [um [[[ord::get_db_block] getDieArea] xMax]]) / 2.0}]]
+proc load_place {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set gclk [$inst findITerm GCLK]
+  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+    set gated {}
+    foreach iterm [[$gclk getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend gated $iterm }
+    }
+    if {[llength $gated]} {
+      return [lmap value [queue_gate_center $gated] {um $value}]
+    }
+  }
+  return [pin_center $pin]
+}
 set strip_loads {}
 set channel_loads [dict create]
+set margin_loads [dict create]
 foreach pin $register_loads {
-  lassign [pin_center $pin] x y
-  if {$y > $strip_top} {
-    set nearest 0
-    for {set row 1} {$row < $::top_rows} {incr row} {
-      if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $nearest])} {
-        set nearest $row
-      }
+  lassign [load_place $pin] x y
+  if {$y <= $strip_top || [string match queue_gate_*_leaf_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend strip_loads $pin
+    continue
+  }
+  set nearest 0
+  for {set row 1} {$row < $::top_rows} {incr row} {
+    if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $nearest])} {
+      set nearest $row
     }
+  }
+  if {$x > $channel_west && $x < $channel_east} {
     dict lappend channel_loads $nearest $pin
   } else {
-    lappend strip_loads $pin
+    dict lappend margin_loads [expr {$x <= $channel_west ? "west" : "east"}]_$nearest [list $pin $y]
   }
 }
 move_loads $strip_loads $branch
@@ -175,7 +211,19 @@ for {set row 0} {$row < $::top_rows} {incr row} {
     lappend counts 0
   }
 }
-utl::info FLW 955 "[llength $strip_loads] clock loads in the strip; in the channels by tile row: [join $counts {, }]."
+# A margin head stands in its margin at the mean height of its registers.
+set margin_counts {}
+dict for {key loads} $margin_loads {
+  lassign [split $key _] side row
+  set pins [lmap load $loads {lindex $load 0}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set tap_net [[ord::get_db_block] findNet clock_tap_${row}_net]
+  set head_net [clock_buffer clock_margin_$key [list [dict get $margin_x $side] $mean_y] $tap_net]
+  move_loads $pins $head_net
+  dict set channel_taps margin_$key $head_net
+  lappend margin_counts "$key [llength $pins]"
+}
+utl::info FLW 955 "[llength $strip_loads] clock loads in the strip; in the channels by tile row: [join $counts {, }]; in the margins: [join $margin_counts {, }]."
 
 # The trunk, spine, taps and the strip's branch get a non-default rule of twice the width and
 # spacing: the same resistance and coupling on every branch of equal length.

@@ -3,7 +3,8 @@
 #
 # A group is the set of clock sinks below one head buffer of the hand-built
 # tree: each tile row's tap (its two tile clock pins), each row's channel
-# head on that tap, and the strip's branch. A group's effective arrival is the mean late arrival
+# head on that tap, each margin head of the strip's registers beside the row
+# on that tap, and the strip's branch. A group's effective arrival is the mean late arrival
 # at its sinks at the slow corner, plus, for tile pins, the tile's own
 # insertion delay from its slow view: the tile's registers see both. Delay
 # buffers go ahead of each early head until every group is within half a
@@ -197,6 +198,12 @@ proc balance_top_groups {} {
     if {[$block findInst clock_stage_$row] ne "NULL"} {
       dict set groups channels_$row [list clock_stage_$row 0.0]
     }
+    # The strip's registers in the margins beside the row, if any
+    foreach side {west east} {
+      if {[$block findInst clock_margin_${side}_$row] ne "NULL"} {
+        dict set groups margin_${side}_$row [list clock_margin_${side}_$row 0.0]
+      }
+    }
   }
   # The strip hangs on the last buffer of the branch.
   set last -1
@@ -217,13 +224,14 @@ proc balance_top_groups {} {
 # Balanced in one pass, both got delay for the same gap, and the channel
 # groups came out 18 to 50 ps after the tiles' registers (second 1.1 GHz
 # build). The taps and the strip go first, to the latest of them; the channel
-# heads then go each to its own row's tile registers. Returns the arrivals of
-# both tiers.
+# heads, and the heads of the strip's registers in the margins beside a row,
+# then go each to its own row's tile registers. Returns the arrivals of both
+# tiers.
 proc balance_top {estimate prefix {rounds 6} {stage_lead 0.0}} {
   set first [dict create]
   set second [dict create]
   dict for {name group} [balance_top_groups] {
-    if {[string match channels_* $name]} {
+    if {[string match channels_* $name] || [string match margin_* $name]} {
       dict set second $name $group
     } else {
       dict set first $name $group
@@ -234,7 +242,7 @@ proc balance_top {estimate prefix {rounds 6} {stage_lead 0.0}} {
   # lead that a later balance may take up: delay is only ever added.
   set targets [dict create]
   dict for {name group} $second {
-    regexp {^channels_([0-9]+)$} $name -> row
+    regexp {_([0-9]+)$} $name -> row
     dict set targets $name [expr {[dict get $arrivals tiles_$row] - $stage_lead}]
   }
   if {[dict size $second]} {

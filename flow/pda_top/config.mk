@@ -92,8 +92,10 @@ export TOP_TILE_SLOW_LIB
 export CTS_BUF_DISTANCE = 60
 # Lead of each row's channel registers over its tiles' registers after the
 # tree's balance, in ps at the slow corner, for the balance ahead of global
-# route to take up (flow/pda_top/clock.tcl)
-export TOP_STAGE_LEAD = 20
+# route to take up (flow/pda_top/clock.tcl). With 20 ps, rows 0 and 2 came out
+# 21.7 and 21.1 ps late on global-route parasitics (fourth 1.1 GHz build),
+# where the balance can only add delay and the target is 15 ps.
+export TOP_STAGE_LEAD = 35
 # Slew margin of repair_design after the tree and at global route, in percent
 export TOP_SLEW_MARGIN = 20
 # Lead of each SRAM's clock over the registers that feed it, in ps at the slow
