@@ -52,12 +52,19 @@ rows except in the central channel and the west and east margins, so that no
 logic stands where its nets could only cross a tile, which the top routes over
 on M7 alone.
 
-The margins take some of the strip's overflow: in the fifth 1.1 GHz build
-1,650 of the strip's cells stood there, up to 280 um north of the strip.
-Closed to placement by blockages (but for windows at each channel mouth),
-they left the global placer too little room at its routability inflation,
-and it diverged; the clock tree gives their registers heads of their own
-instead (Clock tree).
+Above the strip, placement blockages close the east margin and the west
+margin beside each tile, between the rows' end cells
+(``flow/pda_top/margins.tcl``); the west margin keeps a window of 6 um on
+either side of each channel mouth, where the chain ports and the clock trunk
+need their buffers. Left open, the margins took the strip's overflow: in the
+fifth 1.1 GHz build 1,650 of the strip's cells stood there, up to 280 um
+north of the strip, and their registers spread the strip's clock or came
+late on long tap wires (Clock tree). With the margins closed, the global
+placer's routability inflation (up to +126%) made it diverge at a density of
+0.6, so the top places without it (``GPL_ROUTABILITY_DRIVEN = 0``): the
+strip's cells fill about 15% of its free area, and the congestion that the
+inflation answered is in the central channel, whose stages the floorplan
+fixes.
 
 The array with its channels is 228.906 um wide and
 7 x 93.120 + 83.160 + 10 = 745.000 um tall above the strip.

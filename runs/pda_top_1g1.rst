@@ -363,3 +363,48 @@ each margin and row, balanced in the second tier as the channel groups are;
 the queue's leaf gates stay on the strip's tree wherever they stand. On the
 fifth build's placement that makes seven margin groups of 1 to 62 loads
 (233 in all) and leaves 1,920 loads on the strip's tree.
+
+The fifth build's tree again, margin heads (commit c1c2ab3)
+-----------------------------------------------------------
+
+The same placement, from the tree on (``make final-top NUM_CORES=8``):
+
+- Before any delay the tile rows 0 to 3 stood at 606 to 617 ps, 6 to 17 ps
+  later than rows 4 to 7: the margin heads loaded their taps. The tile rows
+  and the strip came to 671.3 to 688.1 ps; the channel rows to 628.4 to
+  660.1 ps (21 to 43 ps ahead of their tiles), the margin groups to 643.9 to
+  680.0 ps. The queue's leaf gates put their registers -10.3 to +17.9 ps
+  from the strip's mean.
+- After the repair: setup -5.6 ps at SS (the gating check of
+  ``queue_gate_2_leaf_15``, whose clock came 147 ps before the mean, and
+  whose registers stand in the east margin), -2.1 ps on ``m_axis_tready``
+  into the merge's output registers; hold -12.9 ps at FF (``scan_in[33]``
+  into ``u_regs.counter[10]``, a counter register in the west margin clocked
+  about 100 ps after the mean at FF); the hold repair stopped short
+  (``RSZ-0064``).
+- On global-route parasitics the margin groups came out 60 to 124 ps after
+  their tiles (``margin_west_0`` 910.5 ps against 786.6 ps): the row taps
+  reach the margin heads over 237 um of M2 and 87 um of M3 along the
+  channels between the rows (``clock_tap_1_net``), which placement
+  parasitics had put at a fraction of that. Delay can only be added, so the
+  balance could not bring the other groups to them.
+- The flow's global route (0 overflow after its extra iterations, 14 minutes)
+  stopped in its repair: the detailed placer found no row for a long-wire
+  buffer (``wire17447``, ``DPL-0036``).
+
+Sixth build: margins closed, no routability inflation
+=====================================================
+
+The blockages now stop at the margin rows' end cells, which the tap-cell
+step places first (covered, they failed the placement check: ``DPL-0033``,
+9,894 cells), and the global placer runs without routability inflation
+(``GPL_ROUTABILITY_DRIVEN = 0``): with the margins closed it diverged with
+it. ``make final-top NUM_CORES=7`` in a folder of its own:
+
+- Global placement took 207 s (1,257 s with inflation). No cell of the strip
+  stands in the margins any more: the west margin's windows hold 71 cells,
+  the ports' input and output buffers and their repair buffers, the east
+  margin none.
+- Setup at 909 ps with ideal clocks -156.2 ps before the repair after
+  placement (``u_dispatch.desc_tag[25]``), +3.9 ps after it (17 cells
+  resized); 497 hold buffers on the channel's hops, as before.

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+source $::env(TOP_FLOW_DIR)/dpl.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TOP_FLOW_DIR)/queue_gates.tcl
 

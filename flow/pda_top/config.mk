@@ -57,6 +57,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 # Channel stage registers a row of the central channel holds (flow/pda_top/stages.tcl)
 export TOP_STAGE_SLOTS = 2
+# Rows left open in the west margin on either side of each channel mouth, in um
+# (flow/pda_top/margins.tcl)
+export TOP_MARGIN_WINDOW = 6
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
@@ -66,6 +69,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # placement
 export PLACE_DENSITY = 0.60
+# No routability inflation: with the margins closed (flow/pda_top/margins.tcl)
+# the placer, inflating cells by up to 126%, diverged at a density of 0.6
+# (GPL-0305); the strip's own cells fill 15% of its free area.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/connect.tcl
@@ -90,6 +97,9 @@ export TOP_QUEUE_GATE_FANOUT = 8
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TOP_TILE_SLOW_LIB
 export CTS_BUF_DISTANCE = 60
+# Reach of the detailed placer from the tree on, in sites and rows, 108 um each
+# way (flow/pda_top/dpl.tcl)
+export TOP_DPL_MAX_DISPLACEMENT = 2000 400
 # Lead of each row's channel registers over its tiles' registers after the
 # tree's balance, in ps at the slow corner, for the balance ahead of global
 # route to take up (flow/pda_top/clock.tcl). With 20 ps, rows 0 and 2 came out

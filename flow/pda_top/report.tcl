@@ -31,9 +31,13 @@ foreach cell [concat [all_registers -edge_triggered] [get_cells -quiet -filter "
 }
 set strip_paths [find_timing_paths -from $strip_cells -to $strip_cells -path_delay max -corner slow \
   -group_path_count 1 -endpoint_path_count 1]
+# One path a group comes back, the clock crossings' max-delay group first, so
+# the worst is the least slack over them all: the first alone read +573.6 ps
+# where the clk group's worst was +0.6 ps (sixth 1.1 GHz build).
 if {[llength $strip_paths]} {
+  set worst [tcl::mathfunc::min {*}[lmap path $strip_paths {get_property $path slack}]]
   puts [format "strip: setup worst %.1f ps over paths between the strip's %d registers and clock gates, slow" \
-    [get_property [lindex $strip_paths 0] slack] [llength $strip_cells]]
+    $worst [llength $strip_cells]]
 } else {
   puts "strip: no timed path between the strip's registers"
 }

@@ -15,6 +15,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+source $::env(TOP_FLOW_DIR)/dpl.tcl
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {

@@ -60,7 +60,7 @@ $(TOP_BUILD)/synth/stage.done: $(TOP_BUILD)/synth/inputs.sha256
 # The floorplan is the first stage to read the tile's views, so a fresh clone builds them first.
 $(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/stage.done $(TOP_TILE_STAMP) FORCE
 	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC_DEPS) $(TOP_LIB) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/pins.tcl \
-	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/stages.tcl $(ROOT)/scripts/check_floorplan_top,\
+	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/margins.tcl $(ROOT)/scripts/check_floorplan_top,\
 	  $(call config_section,$(TOP_CONFIG),floorplan))
 
 $(TOP_BUILD)/floorplan/stage.done: $(TOP_BUILD)/floorplan/inputs.sha256
@@ -78,33 +78,43 @@ $(TOP_BUILD)/place/stage.done: $(TOP_BUILD)/place/inputs.sha256
 	$(call orfs_top,place) do-place do-3_6_place_repair_timing
 	cp $(@D)/3_6_place_repair_timing.odb $(@D)/pda_top.odb
 	cp $(@D)/3_place.sdc $(@D)/pda_top.sdc
-	for sdc in $(TOP_SDC) $(TOP_MODE_SDC); do \
+	pids=; for sdc in $(TOP_SDC) $(TOP_MODE_SDC); do \
 	  $(call orfs_top,place) run RUN_SCRIPT=$(TOP_FLOW)/check.tcl CHECK_SDC=$$sdc \
-	    RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc); \
-	done
+	    RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) > $(@D)/logs/check_$$(basename $$sdc .sdc).out 2>&1 & pids="$$pids $$!"; \
+	done; \
 	for mode in $(TOP_MODES); do \
 	  $(call orfs_top,place) run RUN_SCRIPT=$(TOP_FLOW)/report.tcl \
-	    REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null; \
+	    REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(@D)/logs/check_*.out; test $$failed = 0
+	for mode in $(TOP_MODES); do \
 	  grep -v 'STA-1[12]1[12]' $(@D)/logs/timing_$$mode.log > $(@D)/timing_$$mode.txt; \
 	done
 	$(ROOT)/scripts/check_slvt top=$(@D)/pda_top.odb | tee $(@D)/slvt.txt
 	$(call stage_end)
 
 # Timing with the tree built, in each mode at each corner in a session of its
-# own, as sign-off judges, into timing_MODE.txt
+# own, as sign-off judges, the sessions side by side, into timing_MODE.txt
 define top_timing_reports
+	pids=; for mode in $(TOP_REPORT_MODES); do \
+	  for corner in slow fast; do \
+	    $(call orfs_top,$(1)) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl REPORT_PARASITICS=$(2) CORNERS=$$corner \
+	      REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$${mode}_$$corner > /dev/null 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 	for mode in $(TOP_REPORT_MODES); do \
 	  rm -f $(@D)/timing_$$mode.txt; \
 	  for corner in slow fast; do \
-	    $(call orfs_top,$(1)) run RUN_SCRIPT=$(TOP_FLOW)/report_tree.tcl REPORT_PARASITICS=$(2) CORNERS=$$corner \
-	      REPORT_SDC=$(ROOT)/constraints/pda_top.$$mode.sdc RUN_LOG_NAME_STEM=timing_$${mode}_$$corner > /dev/null; \
 	    grep -v 'STA-1[12]1[12]\|^read_liberty' $(@D)/logs/timing_$${mode}_$$corner.log >> $(@D)/timing_$$mode.txt; \
 	  done; \
 	done
 endef
 
 $(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC_DEPS) $(TOP_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/queue_gates.tcl $(TOP_FLOW)/report_tree.tcl,\
+	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC_DEPS) $(TOP_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/queue_gates.tcl $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/dpl.tcl,\
 	  $(call config_section,$(TOP_CONFIG),clock tree))
 
 $(TOP_BUILD)/cts/stage.done: $(TOP_BUILD)/cts/inputs.sha256
@@ -124,7 +134,7 @@ TOP_ROUTE_SETUP_MARGIN := 30
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/stage.done FORCE
 	$(call hash_inputs,$< $(TOP_LIB) $(TOP_SDC_DEPS) $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_FLOW)/grt.tcl \
-	  $(TOP_FLOW)/route_prep.tcl $(TOP_FLOW)/clock_balance.tcl,\
+	  $(TOP_FLOW)/route_prep.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/dpl.tcl,\
 	  $(call config_section,$(TOP_CONFIG),routing) 'setup margin $(TOP_ROUTE_SETUP_MARGIN)')
 
 $(TOP_BUILD)/route/stage.done: $(TOP_BUILD)/route/inputs.sha256
@@ -145,7 +155,7 @@ TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_LIB) $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/eco.tcl $(wildcard $(TOP_TILE_GDS)),\
+	$(call hash_inputs,$< $(TOP_LIB) $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/dpl.tcl $(wildcard $(TOP_TILE_GDS)),\
 	  $(call config_section,$(TOP_CONFIG),finishing) '$(TOP_ECO_MARGINS)')
 
 $(TOP_BUILD)/final/stage.done: $(TOP_BUILD)/final/inputs.sha256
