@@ -408,3 +408,59 @@ it. ``make final-top NUM_CORES=7`` in a folder of its own:
 - Setup at 909 ps with ideal clocks -156.2 ps before the repair after
   placement (``u_dispatch.desc_tag[25]``), +3.9 ps after it (17 cells
   resized); 497 hold buffers on the channel's hops, as before.
+- The tree stopped at first in its last legalisation: three long-wire
+  buffers of the repair, on the west chain ports' nets to tiles 10, 12 and
+  14 across the channels between the rows, found no row within the
+  placer's default reach (``DPL-0036``). With the reach widened
+  (``flow/pda_top/dpl.tcl``) it went through: no margin groups, the tile
+  rows and the strip at 653.9 to 671.4 ps and the channel rows at 626.3 to
+  641.2 ps (13 to 43 ps ahead of their tiles) after 61 delay buffers; the
+  strip's clock spread from 545.4 ps (an SRAM) to 753.4 ps at SS, against
+  565.9 to 970.6 ps in the fifth build. The queue's leaf gates put their
+  registers -10.9 to +14.9 ps from the strip's mean.
+- After the repair, placement parasitics, one corner a session: setup
+  -28.4 ps at SS on ``scan_in[25]`` into tile 12's ``scan_in[1]`` (and
+  -13.2, -10.5 ps into tiles 10 and 14): the displaced long-wire buffer,
+  a ``BUFx16f`` 60 um from the wire's middle, takes 134 ps. Hold -19.1 ps
+  at FF on ``scan_in[32]`` into ``u_regs.wdata[11]/SI``, whose clock comes
+  95 ps after the mean at FF; the hold repair stopped there
+  (``RSZ-0064``, 116 buffers). ``scan_out[33]``'s slew is 512.8 ps at SS
+  (limit 320): its chain's end buffer drives the port's long net.
+- On global-route parasitics (``route_prep.tcl``) the tile rows 0 to 3 came
+  out 35 to 70 ps after rows 4 to 7 again (722.4 to 739.3 against 668.9 to
+  690.1 ps), the strip at 744.9 ps. The balance brought the tile rows to
+  739.1 to 778.5 ps with 19 delay buffers: row 4 ended 33.6 ps past its
+  target, since one buffer had moved it by 10.9 ps and the four that the
+  next round sized from that moved it by 77.7 ps (a step is now taken as at
+  least 15 ps). Each row's channel registers then stood -9.2 to +5.5 ps
+  from their tiles' registers after 11 more, within the 15 ps target in
+  every row. Mean arrival 745.2 ps at SS, 481.0 ps at FF.
+- The flow's global route reached 0 overflow after its extra iterations (15
+  minutes), and stopped in its repair of slews and long wires: 20 long-wire
+  buffers found no row in reach (``DPL-0036``). The repair now legalizes
+  inside itself with the placer's default reach, which the flow's own
+  placer calls do not set, so the wider reach of ``flow/pda_top/dpl.tcl``
+  does not serve there. On placement parasitics the same repair finds one
+  slew to mend; the nets it buffers on global-route parasitics are being
+  traced.
+
+Where the redesign stands after six builds
+------------------------------------------
+
+No build has reached detailed routing. The clock groups now hold on
+global-route parasitics (each row's channel registers within -9.2 to
++5.5 ps of their tiles'), and the strip stays in the strip. What stands in
+the way, in order:
+
+- nets that cross the channels between tile rows, which carry no rows: the
+  west chain ports' nets to the column-0 tiles' chain inputs (-28.4 ps at
+  the tree, through a long-wire buffer placed 60 um from its wire) and the
+  long-wire buffers of the repair at global route that find no row;
+- the strip's register read path (``u_regs.addr`` to ``u_regs.held_value``,
+  +0.6 ps placed with ideal clocks, +105.8 ps in the second build), now
+  under the 105 ps that the plan asks of the strip's own paths before the
+  tree's skew: the RTL cut of the plan's item 4 is open again, for both
+  the dispatcher and the register file;
+- hold at FF on chain ports into strip registers clocked 95 ps after the
+  mean, which the repair after the tree left at -19.1 ps;
+- ``scan_out[33]``'s end buffer driving the port's long net (512.8 ps).

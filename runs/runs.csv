@@ -78,3 +78,6 @@ pda_top_1g1_build_r2,2026-12-26,3449a74,top,clock tree,1.6,0,8.3,,,,"make route-
 pda_top_1g1_build_r3,2026-12-26,b8e5156,top,global route,2.4,0,8.5,0,,,"r2's placement (flow of 3449a74), tree and balance by the flow of b8e5156 as it stood then (two tiers, one target), tree with the two-tier balance by hand: after the tree +2.4 ps SS, hold +8.5 ps FF, channel rows +1.1 to +15.7 ps; global route 0 overflow after 16 extra iterations; on its parasitics the strip jumped 139.5 ps and the channel rows ended 103 to 131 ps late; rerun of the capped per-row balance: tiles and strip within 13.7 ps, channel rows 10.1 to 25.7 ps late; stopped in global route"
 pda_top_1g1_build_r4,2026-12-26,b8e5156,top,clock tree,-1.7,-2.9,9.2,,,,"make route-top NUM_CORES=8 from synthesis with the flow of b8e5156 less its placement hold exceptions: 8 registers a leaf gate and the capped per-row balance (channel registers 20 ps early): tiles and strip 704.9 to 706.9 ps; after the tree -1.7 ps SS (m_axis_tready through two placement hold buffers), -1.2 ps on the rst_n bound, hold +9.2 ps FF (placement parasitics)"
 ci_dfd1c53,2026-12-26,dfd1c53,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty environment, niced beside a top build on 8 threads: 15 passed, 0 failed, 1,854 s; longest chain the tile placement on 2 threads (1,395 s) and the three steps that read it; the top benches with four jobs 1,011 and 1,018 s"
+pda_top_1g1_build_r5,2026-12-26,c1c2ab3,top,global route,-16.7,-37.7,9.4,,,,"make final-top NUM_CORES=8 (flow of 61f26fd plus the channel groups by the central channel and a 35 ps lead; committed as c1c2ab3 with margin heads): placed +1.4 ps ideal; 1,650 strip cells in the margins; tree -16.7 ps SS (queue leaf gate in the east margin), hold +9.4 ps FF, strip clock 565.9 to 970.6 ps; on global-route parasitics channel rows -4.0 to +13.2 ps from their tiles; stopped in the flow's global route"
+pda_top_1g1_build_r5b,2026-12-26,c1c2ab3,top,global route,-5.6,-7.7,-12.9,0,,,"r5's placement, tree by c1c2ab3 (margin registers on heads of their own on the row taps): -5.6 ps SS, hold -12.9 ps FF after the tree; on global-route parasitics the margin groups 60 to 124 ps after their tiles (tap wires on M2); the flow's global route stopped in repair_design (DPL-0036, one long-wire buffer)"
+pda_top_1g1_build_r6,2026-12-26,822cdb9,top,global route,-28.4,-52.1,-19.1,0,,,"make final-top NUM_CORES=7 in a folder of its own: margins closed between their end cells, no routability inflation; placed +3.9 ps ideal; tree -28.4 ps SS (west chain port into tile 12 across a channel between rows), hold -19.1 ps FF, scan_out[33] slew 512.8 ps; on global-route parasitics channel rows -9.2 to +5.5 ps from their tiles, tile pins within 39.4 ps; the flow's global route stopped in repair_design (DPL-0036, 20 long-wire buffers with no row in reach)"

@@ -164,9 +164,14 @@ proc balance_groups {groups estimate prefix {rounds 6} {targets ""}} {
     }
     eval $estimate
     set measured [balance_measure $groups $sinks]
+    # The first buffer ahead of a head gains less than those after it (it
+    # also sharpens the head's input slew): on global-route parasitics one
+    # buffer moved tile row 4 by 10.9 ps, and the four that the next round
+    # sized from that moved it by 77.7 ps, 33.6 ps past its target (sixth
+    # 1.1 GHz build). A step is taken as at least 15 ps.
     dict for {name count} $added {
       set gained [expr {([dict get $measured $name] - [dict get $arrivals $name]) / $count}]
-      dict set step $name [expr {max($gained, 5.0)}]
+      dict set step $name [expr {max($gained, 15.0)}]
     }
     set arrivals $measured
     balance_report $arrivals [format "round %d, %d delay buffers so far," [expr {$round + 1}] $balance_delays($prefix)]

@@ -41,8 +41,9 @@ setup +99.0 ps at SS) and at 1.0 GHz (27 checks, run `pda_tile_signoff_10`,
 (`runs/pda_tile_1g1.rst`). The top is being redesigned for 909 ps (channel
 stages fixed at planned places, channel registers on their tiles' row taps,
 leaf clock gates for the dispatcher's queue, a non-default rule on the
-spine); its builds are recorded in `runs/pda_top_1g1.rst`, and none has
-reached detailed routing or sign-off. What is open is listed under Open
+spine, the margins beside the tiles closed to the strip's overflow); its six
+builds are recorded in `runs/pda_top_1g1.rst`, and none has reached detailed
+routing or sign-off. What is open is listed under Open
 items.
 
 ## Targets and results
@@ -138,26 +139,29 @@ levels on the build of d5277f5. Open for release 1.1 (1.1 GHz):
   in the flow: channel stages fixed at planned places by the floorplan with
   their output inverters (`flow/pda_top/stages.tcl`, doc/floorplan.rst,
   Channel stages), channel registers on their tiles' row taps under a
-  two-tier, capped group balance with per-row targets, leaf clock gates for
-  the dispatcher's queue (`flow/pda_top/queue_gates.tcl`), a non-default rule
-  on trunk, spine and taps, and a clock report of the stage-to-tile offsets.
-  Four builds so far (`runs/pda_top_1g1.rst`), the first of the three
-  attempts that the plan allows, not yet a miss: placed at 909 ps with ideal
-  clocks, setup +28.2 ps, and the strip's own paths +105.8 ps against the
-  105 ps that the plan asks, so the dispatcher's RTL stays as it is; with the
-  tree, on placement parasitics, setup +2.4 ps (third build) and -1.7 ps
-  (fourth) at SS, hold +8.5 and +9.2 ps at FF, tile rows and strip within
-  2 ps of each other. What limits it: on global-route parasitics the south
-  half of the spine comes out 55 to 75 ps slower than the north half, the
-  channel registers drift 10 to 26 ps late against their tiles, and a group's
-  arrival moves between incremental global routes (fourth build: channel
-  registers -18.6 to +21.7 ps from their tiles' after the balance ahead of
-  global route, against 15 ps); the queue leaf gates lead
-  their registers by about 110 ps where the plan allows 60; hold buffers
-  from the repair after placement, against ideal clocks, sat on stream input
-  paths. The last two flow changes (no hold repair against ideal clocks
-  after placement, and a balance whose first round may add nothing) have not
-  yet been through a build.
+  two-tier, capped group balance with per-row targets and a 35 ps lead,
+  leaf clock gates for the dispatcher's queue
+  (`flow/pda_top/queue_gates.tcl`), a non-default rule on trunk, spine and
+  taps, the west and east margins beside the tiles closed to placement
+  (`flow/pda_top/margins.tcl`), and a clock report of the stage-to-tile
+  offsets. Six builds so far (`runs/pda_top_1g1.rst`), the first of the
+  three attempts that the plan allows, not yet a miss. The sixth build (flow
+  of commit 822cdb9, run `pda_top_1g1_build_r6`): placed at 909 ps with
+  ideal clocks, setup +3.9 ps after the repair; with the tree on placement
+  parasitics, setup -28.4 ps at SS (a west chain port into tile 12's chain
+  input, across the channel between two tile rows), hold -19.1 ps at FF (a
+  chain port into the first register of its chain, whose clock comes 95 ps
+  after the mean), and `scan_out[33]` at 512.8 ps of slew (limit 320); on
+  global-route parasitics every row's channel registers stood within
+  -9.2 to +5.5 ps of their tiles' (target 15), the tile clock pins within
+  39.4 ps (target 20). The flow's global route then stopped in its repair:
+  20 long-wire buffers found no row (`DPL-0036`), since the channels
+  between tile rows carry none and the repair legalises inside itself. What
+  limits it: nets from the west chain ports across those channels; the
+  strip's `u_regs` read path (+0.6 ps placed, ideal clocks) under the 105 ps
+  that the plan asks of the strip's own paths, so the RTL question of the
+  dispatcher and register paths is open again; the south half of the spine
+  35 to 75 ps slower than the north on global-route parasitics.
 - **Clock wires routed before the signals as fixed wires** are not built:
   the flow routes the trunk, spine and taps with the other nets, under a
   non-default rule on the clock layers M4 to M7. Fixed wires stall the
@@ -168,10 +172,13 @@ levels on the build of d5277f5. Open for release 1.1 (1.1 GHz):
 - **Release 1.1** (one `make -j2 signoff NUM_CORES=8` from a clean checkout
   signing off all four configurations, then `make release`) has not been
   run; the 1.0 GHz grade is signed off again only by that build.
-- **CI time**: with both grades' benches, CI passed in a fresh clone of
-  cfb197a (14 passed) in about 39 minutes, niced beside two top builds; the
-  1.1 GHz top bench's mutants at 1ns/100fs took 1,745 s of it. Its time on
-  an idle machine, against the 20 minutes it aims at, is not yet measured.
+- **CI time**: the steps now run side by side (the benches with four jobs
+  a top configuration, the tile's placement and the checks that read it, the
+  top's synthesis and early runs, the proofs). CI passed in a fresh clone of
+  dfd1c53 (15 passed) in 1,854 s, niced beside a top build on 8 threads,
+  with the tile's placement then on two threads the longest chain; it has
+  four since (13611a0). Its time on an idle machine, against the 20 minutes
+  it aims at, is not yet measured.
 - **RTL freeze** is declared (specification, RTL freeze): tile die
   99.468 x 83.160 um (8,271.8 um2), top die 228.906 x 868.696 um
   (198,849.7 um2). Both flows take these as fixed numbers.
