@@ -61,10 +61,14 @@ fifth 1.1 GHz build 1,650 of the strip's cells stood there, up to 280 um
 north of the strip, and their registers spread the strip's clock or came
 late on long tap wires (Clock tree). With the margins closed, the global
 placer's routability inflation (up to +126%) made it diverge at a density of
-0.6, so the top places without it (``GPL_ROUTABILITY_DRIVEN = 0``): the
-strip's cells fill about 15% of its free area, and the congestion that the
-inflation answered is in the central channel, whose stages the floorplan
-fixes.
+0.6, so the top places without it (``GPL_ROUTABILITY_DRIVEN = 0``) and at a
+density of 0.40: the strip's cells fill about 15% of its free area. At 0.6
+without inflation they packed so tightly that the global route took strip
+nets over tile row 0 (sixth 1.1 GHz build).
+The channels between tile rows, which carry no rows beside the central
+channel, are closed to placement too: the global placer counted their area
+and, at the lower density, left buffers there out of the detailed placer's
+reach (seventh build).
 
 The array with its channels is 228.906 um wide and
 7 x 93.120 + 83.160 + 10 = 745.000 um tall above the strip.

@@ -441,8 +441,27 @@ it. ``make final-top NUM_CORES=7`` in a folder of its own:
   inside itself with the placer's default reach, which the flow's own
   placer calls do not set, so the wider reach of ``flow/pda_top/dpl.tcl``
   does not serve there. On placement parasitics the same repair finds one
-  slew to mend; the nets it buffers on global-route parasitics are being
-  traced.
+  slew to mend. Traced in a session of its own (the same global route and
+  repair on the tree's database), the repair on global-route parasitics
+  mended 200 slews with 277 buffers, and its long-wire buffers stood over
+  tile row 0 and in the channel between rows 0 and 1 (y = 160 to 210 um)
+  on the SRAM packers' write-data nets, whose registers are in the strip,
+  and over rows 4 and 5 on sample nets into tiles 8, 9 and 11: without
+  routability inflation, at a density of 0.6, the strip's cells packed so
+  tightly that the global route took strip nets up over the tiles on M7 and
+  along the channel above row 0.
+
+Seventh and eighth builds: two placements of the strip, side by side
+---------------------------------------------------------------------
+
+Two answers to the strip's congestion, each from the sixth build's
+floorplan: a lower placement density without inflation (0.40, the flow's
+setting from this commit; ``make final-top NUM_CORES=8`` in the project's
+build folder), and the routability inflation back at a density of 0.6 with
+each cell's inflation capped at 1.5 times its area (on the command line,
+``PLACE_DENSITY=0.60 GPL_ROUTABILITY_DRIVEN=1 GLOBAL_PLACEMENT_ARGS=
+"-routability_max_inflation_ratio 1.5"``, ``NUM_CORES=7`` in a folder of its
+own).
 
 Where the redesign stands after six builds
 ------------------------------------------
@@ -464,3 +483,16 @@ the way, in order:
 - hold at FF on chain ports into strip registers clocked 95 ps after the
   mean, which the repair after the tree left at -19.1 ps;
 - ``scan_out[33]``'s end buffer driving the port's long net (512.8 ps).
+
+- With the inflation capped at 1.5 and a density of 0.6, the global
+  placer's routability loop again ended without reaching its target and,
+  reverted to its best snapshot, diverged as before (overflow about 0.8,
+  density penalty rising past 1e26 by iteration 5,250); it was stopped.
+  Routability inflation and closed margins do not go together here.
+- At a density of 0.40 without inflation the global placer finished in
+  194 s, and the detailed placer then found no row within its reach for two
+  of the timing repair's buffers, which the global placer had left in the
+  channels between tile rows, where there are no rows but the placer
+  counts the area (``DPL-0036``). The floorplan script now closes those
+  channels to placement too, and the detailed placer after global placement
+  reaches 110 um (``DETAIL_PLACEMENT_ARGS``).

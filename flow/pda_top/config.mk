@@ -68,11 +68,18 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # placement
-export PLACE_DENSITY = 0.60
+# The strip's cells fill about 15% of its free area. At a density of 0.6,
+# without routability inflation, they packed tightly enough that the global
+# route sent strip nets up over tile row 0, and the repair's long-wire
+# buffers on them found no row (sixth 1.1 GHz build).
+export PLACE_DENSITY = 0.40
 # No routability inflation: with the margins closed (flow/pda_top/margins.tcl)
 # the placer, inflating cells by up to 126%, diverged at a density of 0.6
 # (GPL-0305); the strip's own cells fill 15% of its free area.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The detailed placer's reach after global placement, in um: the timing-driven
+# repair inside the global placer puts buffers where its wires run
+export DETAIL_PLACEMENT_ARGS = -max_displacement {110 110}
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/connect.tcl

@@ -1,4 +1,5 @@
-# Placement blockages in the west and east margins beside the tile columns
+# Placement blockages in the west and east margins beside the tile columns,
+# and over the channels between tile rows
 # (POST_PDN_TCL, after the channel stages)
 #
 # The margins beside the tiles have rows so that the chain ports at each
@@ -88,3 +89,19 @@ for {set row 0} {$row < $::top_rows} {incr row} {
 }
 utl::info FLW 969 [format "Margins beside the tiles closed to placement: %.1f um2, west windows of %.1f um at each channel mouth." \
   $blocked $window]
+
+# The channels between tile rows, and the margin over the top row, carry no
+# rows beside the central channel, but the global placer counts their area:
+# at a density of 0.4 it put two buffers there that the detailed placer could
+# not bring to a row within its reach (DPL-0036, seventh 1.1 GHz build).
+set column_end [expr {$west_end + [dict get $plan tile_width]}]
+set column_start [lindex [dict get $plan column_x] 1]
+set channels 0.0
+for {set row 0} {$row < $::top_rows} {incr row} {
+  set y1 [expr {[lindex $row_y $row] + $tile_height}]
+  set y2 [expr {$row == $::top_rows - 1 ? $die_y2 : [lindex $row_y [expr {$row + 1}]]}]
+  margin_blockage $west_end $y1 $column_end $y2
+  margin_blockage $column_start $y1 $east_start $y2
+  set channels [expr {$channels + ($column_end - $west_end + $east_start - $column_start) * ($y2 - $y1)}]
+}
+utl::info FLW 977 [format "Channels between tile rows closed to placement: %.1f um2." $channels]
