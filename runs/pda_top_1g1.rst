@@ -496,3 +496,29 @@ the way, in order:
   counts the area (``DPL-0036``). The floorplan script now closes those
   channels to placement too, and the detailed placer after global placement
   reaches 110 um (``DETAIL_PLACEMENT_ARGS``).
+
+Seventh build (commit 649682e's flow, ``make final-top NUM_CORES=8``):
+
+- Global placement 256 s; no setup violation with ideal clocks after it, so
+  the repair after placement only added its 497 hold buffers on the
+  channel's hops. Setup at 909 ps with ideal clocks +27.5 ps at SS (tile
+  14's ``scan_out[1]`` to ``scan_out[29]``), hold -12.1 ps at FF before the
+  tree.
+- The strip's own paths (``strip:`` in the stage's report, now the least
+  slack over all path groups): +49.2 ps, ``u_dispatch.seq[1]`` to
+  ``u_dispatch.row_hot[6]``, then ``u_merge.queue_read[7]`` to
+  ``u_merge.s2_data[2]`` and to ``m_axis_tdata`` (+52.8 to +57.3 ps). The
+  plan asks 105 ps (the 60 ps skew target, 15 ps of variation on the
+  strip's two leaves and 30 ps) before the tree, or the dispatcher's and
+  the merge's long paths cut in the RTL with this report as the reason.
+  The cut is not made yet.
+- The tree: tile rows and strip at 668.2 to 671.6 ps at SS (the balance's
+  larger step estimate left no overshoot), channel rows 627.4 to 644.0 ps,
+  queue leaf gates' registers -8.1 to +14.3 ps from the strip's mean.
+  After the repair: setup -20.1 ps at SS, all on the west chain ports into
+  the six column-0 tiles' ``scan_in[1]`` (-14.1 to -20.1 ps), each through
+  one ``BUFx16f`` long-wire buffer of 130 to 141 ps in the west margin's
+  window, since the channel between the rows has no row for a repeater;
+  slews of 320.1 to 324.1 ps into tiles 7, 9 and 11's chain inputs and
+  534.3 ps on ``scan_out[33]`` (limit 320); hold -18.2 ps at FF
+  (``RSZ-0064`` again).

@@ -144,24 +144,33 @@ levels on the build of d5277f5. Open for release 1.1 (1.1 GHz):
   (`flow/pda_top/queue_gates.tcl`), a non-default rule on trunk, spine and
   taps, the west and east margins beside the tiles closed to placement
   (`flow/pda_top/margins.tcl`), and a clock report of the stage-to-tile
-  offsets. Six builds so far (`runs/pda_top_1g1.rst`), the first of the
-  three attempts that the plan allows, not yet a miss. The sixth build (flow
-  of commit 822cdb9, run `pda_top_1g1_build_r6`): placed at 909 ps with
-  ideal clocks, setup +3.9 ps after the repair; with the tree on placement
-  parasitics, setup -28.4 ps at SS (a west chain port into tile 12's chain
-  input, across the channel between two tile rows), hold -19.1 ps at FF (a
-  chain port into the first register of its chain, whose clock comes 95 ps
-  after the mean), and `scan_out[33]` at 512.8 ps of slew (limit 320); on
-  global-route parasitics every row's channel registers stood within
-  -9.2 to +5.5 ps of their tiles' (target 15), the tile clock pins within
-  39.4 ps (target 20). The flow's global route then stopped in its repair:
-  20 long-wire buffers found no row (`DPL-0036`), since the channels
-  between tile rows carry none and the repair legalises inside itself. What
-  limits it: nets from the west chain ports across those channels; the
-  strip's `u_regs` read path (+0.6 ps placed, ideal clocks) under the 105 ps
-  that the plan asks of the strip's own paths, so the RTL question of the
-  dispatcher and register paths is open again; the south half of the spine
-  35 to 75 ps slower than the north on global-route parasitics.
+  offsets. Seven builds so far (`runs/pda_top_1g1.rst`), counted as the
+first of the three attempts that the plan allows while none has reached a
+routed result. The seventh (flow of commit 649682e, run
+`pda_top_1g1_build_r7`, `make final-top NUM_CORES=8`): placed at 909 ps
+with ideal clocks, setup +27.5 ps; with the tree on placement parasitics,
+tile rows and strip within 3.6 ps of each other (668.2 to 671.6 ps at SS),
+each row's channel registers 26 to 43 ps ahead of their tiles (the lead
+that the balance on global-route parasitics takes up: within -9.2 to
++5.5 ps of their tiles there in the sixth build), setup -20.1 ps at SS and
+hold -18.2 ps at FF. What limits it:
+  - the west chain ports' nets to the tiles' chain inputs cross the
+    channels between tile rows, which carry no rows, so one long-wire
+    buffer drives each from the west margin (130 to 141 ps): -14.1 to
+    -20.1 ps on all six column-0 tiles in `func`, where the chain ports are
+    timed like the streams, and slews just over the limit into tiles 7, 9
+    and 11; `scan_out[33]`'s end buffer drives its port's long net
+    (534.3 ps, limit 320);
+  - the strip's own paths show +49.2 ps placed with ideal clocks
+    (`u_dispatch.seq` to `row_hot`, `u_merge.queue_read` to `s2_data`),
+    under the 105 ps that the plan asks, so the RTL cut of the dispatcher's
+    and the merge's long paths is due and not made;
+  - hold at FF on chain ports into strip registers clocked late against the
+    mean, which the repair after the tree leaves (`RSZ-0064`);
+  - the flow's global route stopped twice in its repair, on long-wire
+    buffers with no row in reach (`DPL-0036`): in the sixth build strip
+    nets went over tile row 0, packed at a density of 0.6; the seventh
+    places at 0.40.
 - **Clock wires routed before the signals as fixed wires** are not built:
   the flow routes the trunk, spine and taps with the other nets, under a
   non-default rule on the clock layers M4 to M7. Fixed wires stall the
