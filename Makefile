@@ -98,13 +98,17 @@ $(TILE_BUILD)/place/stage.done: $(TILE_BUILD)/place/inputs.sha256
 	$(call orfs_tile,place) do-place do-3_6_place_repair_timing
 	cp $(@D)/3_6_place_repair_timing.odb $(@D)/pda_tile.odb
 	cp $(@D)/3_place.sdc $(@D)/pda_tile.sdc
-	for sdc in $(TILE_SDC) $(foreach mode,$(TILE_MODES),$(ROOT)/constraints/pda_tile.$(mode).sdc); do \
+	pids=; for sdc in $(TILE_SDC) $(foreach mode,$(TILE_MODES),$(ROOT)/constraints/pda_tile.$(mode).sdc); do \
 	  $(call orfs_tile,place) run RUN_SCRIPT=$(TILE_FLOW)/check.tcl CHECK_SDC=$$sdc \
-	    RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc); \
-	done
+	    RUN_LOG_NAME_STEM=check_$$(basename $$sdc .sdc) > $(@D)/logs/check_$$(basename $$sdc .sdc).out 2>&1 & pids="$$pids $$!"; \
+	done; \
 	for mode in $(TILE_MODES); do \
 	  $(call orfs_tile,place) run RUN_SCRIPT=$(TILE_FLOW)/report.tcl \
-	    REPORT_SDC=$(ROOT)/constraints/pda_tile.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null; \
+	    REPORT_SDC=$(ROOT)/constraints/pda_tile.$$mode.sdc RUN_LOG_NAME_STEM=timing_$$mode > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(@D)/logs/check_*.out; test $$failed = 0
+	for mode in $(TILE_MODES); do \
 	  grep -v 'STA-1[12]1[12]' $(@D)/logs/timing_$$mode.log > $(@D)/timing_$$mode.txt; \
 	done
 	$(ROOT)/scripts/check_floorplan $(TILE_FLOW)/floorplan_rules.toml $(@D)/pda_tile.odb | tee $(@D)/floorplan.txt

@@ -83,3 +83,4 @@ pda_top_1g1_build_r5b,2026-12-26,c1c2ab3,top,global route,-5.6,-7.7,-12.9,0,,,"r
 pda_top_1g1_build_r6,2026-12-26,822cdb9,top,global route,-28.4,-52.1,-19.1,0,,,"make final-top NUM_CORES=7 in a folder of its own: margins closed between their end cells, no routability inflation; placed +3.9 ps ideal; tree -28.4 ps SS (west chain port into tile 12 across a channel between rows), hold -19.1 ps FF, scan_out[33] slew 512.8 ps; on global-route parasitics channel rows -9.2 to +5.5 ps from their tiles, tile pins within 39.4 ps; the flow's global route stopped in repair_design (DPL-0036, 20 long-wire buffers with no row in reach)"
 pda_top_1g1_build_r7,2026-12-26,649682e,top,clock tree,-20.1,-98.9,-18.2,,,,"make final-top NUM_CORES=8, density 0.40 without inflation, margins and the channels between tile rows closed: placed +27.5 ps ideal, strip's own paths +49.2 ps; tree: tiles and strip 668.2 to 671.6 ps, channel rows 26 to 43 ps ahead; -20.1 ps SS (west chain ports into column-0 tiles, one long-wire buffer each), hold -18.2 ps FF, scan_out[33] slew 534.3 ps"
 pda_top_1g1_scratch_r9,2026-12-26,649682e,top,placement,,,,,,,"routability inflation capped at 1.5, density 0.6, margins closed (command-line settings, NUM_CORES=7): the global placer diverged again (penalty past 1e26 at iteration 5,250); stopped"
+ci_649682e,2026-12-26,649682e,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty environment, niced beside a top build on 8 threads: 15 passed, 0 failed, 1,596 s; longest chain the tile placement on four threads (1,351 s, its checks and reports one at a time) and the three steps that read it (245 s); top benches 1,022 and 1,029 s"
