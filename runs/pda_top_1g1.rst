@@ -522,3 +522,8 @@ Seventh build (commit 649682e's flow, ``make final-top NUM_CORES=8``):
   slews of 320.1 to 324.1 ps into tiles 7, 9 and 11's chain inputs and
   534.3 ps on ``scan_out[33]`` (limit 320); hold -18.2 ps at FF
   (``RSZ-0064`` again).
+- On global-route parasitics (``route_prep.tcl``) the balance left the tile
+  clock pins within 14.5 ps of each other (750.3 to 764.8 ps effective, the
+  strip at 763.4 ps), inside the 20 ps target, and each row's channel
+  registers -4.4 to +7.7 ps from their tiles' registers, inside the 15 ps
+  target.
