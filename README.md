@@ -182,12 +182,13 @@ hold -18.2 ps at FF. What limits it:
   signing off all four configurations, then `make release`) has not been
   run; the 1.0 GHz grade is signed off again only by that build.
 - **CI time**: the steps now run side by side (the benches with four jobs
-  a top configuration, the tile's placement and the checks that read it, the
-  top's synthesis and early runs, the proofs). CI passed in a fresh clone of
-  dfd1c53 (15 passed) in 1,854 s, niced beside a top build on 8 threads,
-  with the tile's placement then on two threads the longest chain; it has
-  four since (13611a0). Its time on an idle machine, against the 20 minutes
-  it aims at, is not yet measured.
+  a top configuration, the tile's placement on four threads and the checks
+  that read it, the top's synthesis and early runs, the proofs). CI passed
+  in a fresh clone of 649682e (15 passed) in 1,596 s, niced beside a top
+  build on 8 threads; its longest chain was the tile's placement
+  (1,351 s), whose checks and timing sessions now also run side by side
+  (5a56869, same timing figures). Its time on an idle machine, against the
+  20 minutes it aims at, is not yet measured.
 - **RTL freeze** is declared (specification, RTL freeze): tile die
   99.468 x 83.160 um (8,271.8 um2), top die 228.906 x 868.696 um
   (198,849.7 um2). Both flows take these as fixed numbers.
