@@ -527,3 +527,7 @@ Seventh build (commit 649682e's flow, ``make final-top NUM_CORES=8``):
   strip at 763.4 ps), inside the 20 ps target, and each row's channel
   registers -4.4 to +7.7 ps from their tiles' registers, inside the 15 ps
   target.
+- The flow's global route reached 0 overflow in 436 s (936 s at a density
+  of 0.6), and its repair stopped again inside itself on seven long-wire
+  buffers with no row in reach (``DPL-0036``), against twenty in the sixth
+  build.

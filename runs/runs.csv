@@ -81,6 +81,6 @@ ci_dfd1c53,2026-12-26,dfd1c53,both,ci,,,,,,,"bash .ci/run in a fresh clone with 
 pda_top_1g1_build_r5,2026-12-26,c1c2ab3,top,global route,-16.7,-37.7,9.4,,,,"make final-top NUM_CORES=8 (flow of 61f26fd plus the channel groups by the central channel and a 35 ps lead; committed as c1c2ab3 with margin heads): placed +1.4 ps ideal; 1,650 strip cells in the margins; tree -16.7 ps SS (queue leaf gate in the east margin), hold +9.4 ps FF, strip clock 565.9 to 970.6 ps; on global-route parasitics channel rows -4.0 to +13.2 ps from their tiles; stopped in the flow's global route"
 pda_top_1g1_build_r5b,2026-12-26,c1c2ab3,top,global route,-5.6,-7.7,-12.9,0,,,"r5's placement, tree by c1c2ab3 (margin registers on heads of their own on the row taps): -5.6 ps SS, hold -12.9 ps FF after the tree; on global-route parasitics the margin groups 60 to 124 ps after their tiles (tap wires on M2); the flow's global route stopped in repair_design (DPL-0036, one long-wire buffer)"
 pda_top_1g1_build_r6,2026-12-26,822cdb9,top,global route,-28.4,-52.1,-19.1,0,,,"make final-top NUM_CORES=7 in a folder of its own: margins closed between their end cells, no routability inflation; placed +3.9 ps ideal; tree -28.4 ps SS (west chain port into tile 12 across a channel between rows), hold -19.1 ps FF, scan_out[33] slew 512.8 ps; on global-route parasitics channel rows -9.2 to +5.5 ps from their tiles, tile pins within 39.4 ps; the flow's global route stopped in repair_design (DPL-0036, 20 long-wire buffers with no row in reach)"
-pda_top_1g1_build_r7,2026-12-26,649682e,top,clock tree,-20.1,-98.9,-18.2,,,,"make final-top NUM_CORES=8, density 0.40 without inflation, margins and the channels between tile rows closed: placed +27.5 ps ideal, strip's own paths +49.2 ps; tree: tiles and strip 668.2 to 671.6 ps, channel rows 26 to 43 ps ahead; -20.1 ps SS (west chain ports into column-0 tiles, one long-wire buffer each), hold -18.2 ps FF, scan_out[33] slew 534.3 ps"
+pda_top_1g1_build_r7,2026-12-26,649682e,top,global route,-20.1,-98.9,-18.2,0,,,"make final-top NUM_CORES=8, density 0.40 without inflation, margins and the channels between tile rows closed: placed +27.5 ps ideal, strip's own paths +49.2 ps; tree: tiles and strip 668.2 to 671.6 ps, channel rows 26 to 43 ps ahead; -20.1 ps SS (west chain ports into column-0 tiles, one long-wire buffer each), hold -18.2 ps FF, scan_out[33] slew 534.3 ps; on global-route parasitics tile pins within 14.5 ps, channel rows -4.4 to +7.7 ps from their tiles; the flow global route (0 overflow, 436 s) stopped in repair_design (DPL-0036, 7 long-wire buffers)"
 pda_top_1g1_scratch_r9,2026-12-26,649682e,top,placement,,,,,,,"routability inflation capped at 1.5, density 0.6, margins closed (command-line settings, NUM_CORES=7): the global placer diverged again (penalty past 1e26 at iteration 5,250); stopped"
 ci_649682e,2026-12-26,649682e,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty environment, niced beside a top build on 8 threads: 15 passed, 0 failed, 1,596 s; longest chain the tile placement on four threads (1,351 s, its checks and reports one at a time) and the three steps that read it (245 s); top benches 1,022 and 1,029 s"

@@ -167,10 +167,11 @@ hold -18.2 ps at FF. What limits it:
     and the merge's long paths is due and not made;
   - hold at FF on chain ports into strip registers clocked late against the
     mean, which the repair after the tree leaves (`RSZ-0064`);
-  - the flow's global route stopped twice in its repair, on long-wire
-    buffers with no row in reach (`DPL-0036`): in the sixth build strip
-    nets went over tile row 0, packed at a density of 0.6; the seventh
-    places at 0.40.
+  - the flow's global route stops in its repair on long-wire buffers with
+    no row in reach (`DPL-0036`, raised inside the repair's own
+    legalisation, whose reach the flow does not set): twenty in the sixth
+    build, where strip nets packed at a density of 0.6 went over tile
+    row 0, and seven in the seventh, at 0.40.
 - **Clock wires routed before the signals as fixed wires** are not built:
   the flow routes the trunk, spine and taps with the other nets, under a
   non-default rule on the clock layers M4 to M7. Fixed wires stall the
