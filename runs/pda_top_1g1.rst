@@ -531,3 +531,36 @@ Seventh build (commit 649682e's flow, ``make final-top NUM_CORES=8``):
   of 0.6), and its repair stopped again inside itself on seven long-wire
   buffers with no row in reach (``DPL-0036``), against twenty in the sixth
   build.
+- Traced in a session of its own (the seventh build's tree database, the
+  same global route and repair): a reach of 110 um set on the detailed
+  placer beforehand does not carry into the repair's own legalisation,
+  which keeps 500 sites and 100 rows. The long-wire buffers stood on the
+  SRAM packers' write-data nets of rows 1, 2, 4, 5 and 6, between 111.6 and
+  117.3 um across and 127 to 209 um high, and in the west margin at 200 um:
+  their routes leave the central channel's south end, run up to the
+  channel between tile rows 0 and 1 and come back down over tile row 0 on
+  M7 into the strip. The strip's north band, 10 um between the SRAMs' tops
+  and tile row 0, where every record bundle turns towards its packer, has
+  not the room, so the global route takes the detour. In release 1.0 the
+  same band carried the same bundles, and its global route's repair went
+  through.
+
+Where the redesign stands after seven builds
+--------------------------------------------
+
+The clock tree now meets its targets on global-route parasitics (seventh
+build: tile clock pins within 14.5 ps, every row's channel registers within
+-4.4 to +7.7 ps of their tiles), and the strip stays in the strip. No build
+has reached detailed routing. In order, the next steps:
+
+- the strip's north band: room for the record bundles' turn to the packers
+  (a wider band or the packers' inputs facing the channel), judged on the
+  global route's congestion map, so that the repair at global route finds
+  rows for its buffers;
+- the west chain ports' nets across the channels between tile rows: a
+  repeater where the net leaves the mouth, or the ports' place;
+- the strip's own paths, +49.2 ps placed with ideal clocks against the
+  105 ps of the plan: the dispatcher's and the merge's long paths cut in
+  the RTL, re-verified by both grades' benches;
+- hold at FF on chain ports into late strip registers, and
+  ``scan_out[33]``'s end buffer.
