@@ -539,11 +539,14 @@ Seventh build (commit 649682e's flow, ``make final-top NUM_CORES=8``):
   117.3 um across and 127 to 209 um high, and in the west margin at 200 um:
   their routes leave the central channel's south end, run up to the
   channel between tile rows 0 and 1 and come back down over tile row 0 on
-  M7 into the strip. The strip's north band, 10 um between the SRAMs' tops
-  and tile row 0, where every record bundle turns towards its packer, has
-  not the room, so the global route takes the detour. In release 1.0 the
-  same band carried the same bundles, and its global route's repair went
-  through.
+  M7 into the strip. The congestion report of the global route's extra
+  iterations (iteration 5, 28 spots) puts the overflow along the central
+  channel's edges beside tile rows 0 to 2 (x = 80 to 120 um, y = 160 to
+  345 um); why these nets leave the channel upwards rather than through the
+  strip's 10 um north band, where every record bundle turns towards its
+  packer, has not been read from the routes themselves. In release 1.0
+  the same bundles reached the same packers, and its global route's repair
+  went through.
 
 Where the redesign stands after seven builds
 --------------------------------------------
@@ -553,10 +556,10 @@ build: tile clock pins within 14.5 ps, every row's channel registers within
 -4.4 to +7.7 ps of their tiles), and the strip stays in the strip. No build
 has reached detailed routing. In order, the next steps:
 
-- the strip's north band: room for the record bundles' turn to the packers
-  (a wider band or the packers' inputs facing the channel), judged on the
-  global route's congestion map, so that the repair at global route finds
-  rows for its buffers;
+- the packers' write-data nets: read their global routes and the
+  congestion map at the central channel's south end and the strip's north
+  band, then give the bundles' turn to the packers the room it needs, so
+  that the repair at global route finds rows for its buffers;
 - the west chain ports' nets across the channels between tile rows: a
   repeater where the net leaves the mouth, or the ports' place;
 - the strip's own paths, +49.2 ps placed with ideal clocks against the

@@ -173,8 +173,9 @@ hold -18.2 ps at FF. What limits it:
     build, where strip nets packed at a density of 0.6 went over tile
     row 0, and seven in the seventh, at 0.40: the SRAM packers' write-data
     nets leave the central channel, detour through the channel above tile
-    row 0 and come back over it on M7, since the strip's 10 um north band,
-    where every record bundle turns to its packer, has not the room.
+    row 0 and come back over it on M7 into the strip (the overflow of the
+    global route's extra iterations lay along the central channel's edges
+    beside tile rows 0 to 2).
 - **Clock wires routed before the signals as fixed wires** are not built:
   the flow routes the trunk, spine and taps with the other nets, under a
   non-default rule on the clock layers M4 to M7. Fixed wires stall the
