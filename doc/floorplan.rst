@@ -200,7 +200,11 @@ get a head of their own on the nearest row's tap, one for each margin and
 row (``clock_margin_SIDE_ROW``), balanced as the channel groups are. Hung on
 the channel heads (fourth 1.1 GHz build) they made row 0's channel group
 110 ps later than its tiles before any balance; on the strip's tree (fifth
-build) they spread the strip's arrivals from 566 to 971 ps at SS. Each row's
+build) they spread the strip's arrivals from 566 to 971 ps at SS; on heads
+of their own they came out 60 to 124 ps late on global-route parasitics,
+where the taps reached them over 237 um of M2. With the margins closed to
+placement (Frozen outline) no register stands there, and no margin head is
+built (sixth and seventh builds). Each row's
 channel registers have a head buffer of their own on the row's tap net
 (``clock_stage_ROW``), and the tree builder builds a small tree below it. Their
 clock then shares trunk, spine and tap with the tiles' clock pins, and
