@@ -542,11 +542,14 @@ Seventh build (commit 649682e's flow, ``make final-top NUM_CORES=8``):
   M7 into the strip. The congestion report of the global route's extra
   iterations (iteration 5, 28 spots) puts the overflow along the central
   channel's edges beside tile rows 0 to 2 (x = 80 to 120 um, y = 160 to
-  345 um); why these nets leave the channel upwards rather than through the
-  strip's 10 um north band, where every record bundle turns towards its
-  packer, has not been read from the routes themselves. In release 1.0
-  the same bundles reached the same packers, and its global route's repair
-  went through.
+  345 um). The four buffers that found no row stood over tile 1 and in the
+  channel above it (x = 175 to 187 um, y = 163 to 207 um), on the write-data
+  nets of row 5's and row 6's packers (SRAMs at x = 146 to 180 um in the
+  strip), driven from the central channel at y = 188 to 200 um, beside the
+  last record stages: those nets cross tile 1 on M7 rather than going down
+  the channel and along the strip's 10 um north band. The routes
+  themselves were not read. In release 1.0 the same bundles reached the
+  same packers, and its global route's repair went through.
 
 Where the redesign stands after seven builds
 --------------------------------------------
@@ -556,9 +559,10 @@ build: tile clock pins within 14.5 ps, every row's channel registers within
 -4.4 to +7.7 ps of their tiles), and the strip stays in the strip. No build
 has reached detailed routing. In order, the next steps:
 
-- the packers' write-data nets: read their global routes and the
-  congestion map at the central channel's south end and the strip's north
-  band, then give the bundles' turn to the packers the room it needs, so
+- the packers' write-data nets from the last record stages (driven at
+  y = 188 to 200 um in the central channel, crossing tile 1 on M7 to the
+  east packers): the last stage nearer the strip, or room for the turn in
+  the strip's north band, judged on the global route's congestion map, so
   that the repair at global route finds rows for its buffers;
 - the west chain ports' nets across the channels between tile rows: a
   repeater where the net leaves the mouth, or the ports' place;
