@@ -41,7 +41,7 @@ setup +99.0 ps at SS) and at 1.0 GHz (27 checks, run `pda_tile_signoff_10`,
 (`runs/pda_tile_1g1.rst`). The top is being redesigned for 909 ps (channel
 stages fixed at planned places, channel registers on their tiles' row taps,
 leaf clock gates for the dispatcher's queue, a non-default rule on the
-spine, the margins beside the tiles closed to the strip's overflow); its six
+spine, the margins beside the tiles closed to the strip's overflow); its seven
 builds are recorded in `runs/pda_top_1g1.rst`, and none has reached detailed
 routing or sign-off. What is open is listed under Open
 items.
@@ -150,10 +150,11 @@ routed result. The seventh (flow of commit 649682e, run
 `pda_top_1g1_build_r7`, `make final-top NUM_CORES=8`): placed at 909 ps
 with ideal clocks, setup +27.5 ps; with the tree on placement parasitics,
 tile rows and strip within 3.6 ps of each other (668.2 to 671.6 ps at SS),
-each row's channel registers 26 to 43 ps ahead of their tiles (the lead
-that the balance on global-route parasitics takes up: within -9.2 to
-+5.5 ps of their tiles there in the sixth build), setup -20.1 ps at SS and
-hold -18.2 ps at FF. What limits it:
+each row's channel registers 26 to 43 ps ahead of their tiles, setup
+-20.1 ps at SS and hold -18.2 ps at FF; on global-route parasitics, after
+the balance ahead of global route, the tile clock pins within 14.5 ps of
+each other (target 20) and every row's channel registers within -4.4 to
++7.7 ps of their tiles' (target 15). What limits it:
   - the west chain ports' nets to the tiles' chain inputs cross the
     channels between tile rows, which carry no rows, so one long-wire
     buffer drives each from the west margin (130 to 141 ps): -14.1 to
