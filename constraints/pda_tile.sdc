@@ -6,6 +6,7 @@ set grades_file [file join [file dirname [info script]] pda_grades.tcl]
 if {![file exists $grades_file] && [info exists ::env(REPO_ROOT)]} {
   set grades_file [file join $::env(REPO_ROOT) constraints pda_grades.tcl]
 }
+set grade_level tile
 source $grades_file
 if {![info exists tile_period]} { set tile_period $grade_period }
 

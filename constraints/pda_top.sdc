@@ -6,6 +6,7 @@ set grades_file [file join [file dirname [info script]] pda_grades.tcl]
 if {![file exists $grades_file] && [info exists ::env(REPO_ROOT)]} {
   set grades_file [file join $::env(REPO_ROOT) constraints pda_grades.tcl]
 }
+set grade_level top
 source $grades_file
 if {![info exists core_period]} { set core_period $grade_period }
 if {![info exists apb_period]} { set apb_period 10000 }

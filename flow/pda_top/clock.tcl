@@ -5,9 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
-source $::env(TOP_FLOW_DIR)/dpl.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(TOP_FLOW_DIR)/queue_gates.tcl
 
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -99,7 +97,8 @@ set root [clock_buffer clock_root [list $channel_x $pin_y] $trunk]
 
 # Spine: each half, quarter and row tap at the middle of what it drives, so
 # that every row's tap is as far from the root as any other. Returns the tap
-# nets by row. Its buffers are named clock_*.
+# nets by row. The tiles' spine names its buffers clock_*, the channels'
+# clock_chan_*.
 proc build_spine {prefix input} {
   global channel_x pin_y row_y
   set half_y [list [expr {([lindex $row_y 0] + [lindex $row_y 3]) / 2}] [expr {([lindex $row_y 4] + [lindex $row_y 7]) / 2}]]
@@ -137,112 +136,54 @@ for {set y [expr {$pin_y - $pitch}]} {$y > $strip_y + 1.0} {set y [expr {$y - $p
 }
 set branch [clock_buffer clock_branch_$index [list $channel_x $strip_y] $branch]
 
-# The registers up between the tiles, the channel stages placed by the
-# floorplan (flow/pda_top/stages.tcl) and any other that placement put there,
-# hang on the tap of the tile row nearest in height: the tiles that a stage
-# talks to. Each row's channel registers get a head buffer of their own on the
-# row's tap net, so that their clock shares the trunk and spine with those
-# tiles' clock pins, and on-chip variation counts only on the two leaf trees
-# below the tap. In release 1.0 they hung on a second spine from the root, so
-# the whole spine's variation counted against the tile ports' hold.
-#
-# A clock gate is placed by the registers that it gates: in the fourth 1.1 GHz
-# build two of an SRAM packer's clock gates, which placement had put in the
-# channel 70 um from their 29 registers each in the strip, hung on row 0's
-# channel head. Registers that placement puts in the west and east margins
-# beside the tiles (the strip's overflow: the APB block's counters, the east
-# SRAM rows' traceback, queue entries) get a head of their own on the tap of
-# the nearest tile row, one for each margin and row (clock_margin_SIDE_ROW),
-# and are balanced as the channel groups are. On the channel heads (fourth
-# build) they made row 0's channel group 110 ps later than its tiles before
-# any balance; on the strip's tree (fifth build) they spread the strip's
-# arrivals from 566 to 971 ps at SS. The queue's leaf gates stay on the
-# strip's tree wherever they stand (flow/pda_top/queue_gates.tcl).
+# The registers placed up between the tiles, the sample and record channels'
+# and any other that placement put there, hang on a spine of their own from
+# the root, with a tap at each tile row: from the strip they would be up to
+# 700 um away. On the strip's tree, dispatcher registers placed at y = 562 um
+# were clocked 600 ps after the strip; on one tree for all channels, built
+# from the root, their arrivals spread over 130 ps and far leaves' clock slew
+# reached 257 ps. Each register goes to the row tap nearest in height.
+set channel [clock_buffer clock_channels [list $channel_x $pin_y] $root]
+set channel_taps [build_spine clock_chan $channel]
 set strip_top [dict get $plan strip]
-set channel_west [expr {[lindex [dict get $plan column_x] 0] + [dict get $plan tile_width] - 1.0}]
-set channel_east [expr {[lindex [dict get $plan column_x] 1] + 1.0}]
-set margin_x [dict create west [expr {[lindex [dict get $plan column_x] 0] / 2.0}] \
-  east [expr {([lindex [dict get $plan column_x] 1] + [dict get $plan tile_width] + [um [[[ord::get_db_block] getDieArea] xMax]]) / 2.0}]]
-proc load_place {pin} {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set gclk [$inst findITerm GCLK]
-  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-    set gated {}
-    foreach iterm [[$gclk getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend gated $iterm }
-    }
-    if {[llength $gated]} {
-      return [lmap value [queue_gate_center $gated] {um $value}]
-    }
-  }
-  return [pin_center $pin]
-}
 set strip_loads {}
 set channel_loads [dict create]
-set margin_loads [dict create]
 foreach pin $register_loads {
-  lassign [load_place $pin] x y
-  if {$y <= $strip_top || [string match queue_gate_*_leaf_* [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend strip_loads $pin
-    continue
-  }
-  set nearest 0
-  for {set row 1} {$row < $::top_rows} {incr row} {
-    if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $nearest])} {
-      set nearest $row
+  lassign [pin_center $pin] x y
+  if {$y > $strip_top} {
+    set nearest 0
+    for {set row 1} {$row < $::top_rows} {incr row} {
+      if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $nearest])} {
+        set nearest $row
+      }
     }
-  }
-  if {$x > $channel_west && $x < $channel_east} {
     dict lappend channel_loads $nearest $pin
   } else {
-    dict lappend margin_loads [expr {$x <= $channel_west ? "west" : "east"}]_$nearest [list $pin $y]
+    lappend strip_loads $pin
   }
 }
 move_loads $strip_loads $branch
 set counts {}
-set channel_taps [dict create]
-for {set row 0} {$row < $::top_rows} {incr row} {
+# A row with no channel registers gets no tap.
+dict for {row tap} $channel_taps {
   if {[dict exists $channel_loads $row]} {
-    set tap_net [[ord::get_db_block] findNet clock_tap_${row}_net]
-    set stage_net [clock_buffer clock_stage_$row [list $channel_x [lindex $row_y $row]] $tap_net]
-    move_loads [dict get $channel_loads $row] $stage_net
-    dict set channel_taps $row $stage_net
+    move_loads [dict get $channel_loads $row] $tap
     lappend counts [llength [dict get $channel_loads $row]]
   } else {
+    odb::dbInst_destroy [[ord::get_db_block] findInst [driver_name $tap]]
+    odb::dbNet_destroy $tap
     lappend counts 0
   }
 }
-# A margin head stands in its margin at the mean height of its registers.
-set margin_counts {}
-dict for {key loads} $margin_loads {
-  lassign [split $key _] side row
-  set pins [lmap load $loads {lindex $load 0}]
-  set mean_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-  set tap_net [[ord::get_db_block] findNet clock_tap_${row}_net]
-  set head_net [clock_buffer clock_margin_$key [list [dict get $margin_x $side] $mean_y] $tap_net]
-  move_loads $pins $head_net
-  dict set channel_taps margin_$key $head_net
-  lappend margin_counts "$key [llength $pins]"
-}
-utl::info FLW 955 "[llength $strip_loads] clock loads in the strip; in the channels by tile row: [join $counts {, }]; in the margins: [join $margin_counts {, }]."
+utl::info FLW 955 "[llength $strip_loads] clock loads in the strip; in the channels by tile row: [join $counts {, }]."
 
-# The trunk, spine, taps and the strip's branch get a non-default rule of twice the width and
-# spacing: the same resistance and coupling on every branch of equal length.
-create_ndr -name clock_spine -width 2* -spacing 2*
-set spine_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clock_(trunk_[0-9]+|root|spine|north_[0-9_]+|south_[0-9_]+|tap_[0-9]+|branch_[0-9]+)_net$} [$net getName]]} {
-    assign_ndr -ndr clock_spine -net [$net getName]
-    incr spine_nets
-  }
-}
-utl::info FLW 967 "Non-default rule clock_spine on $spine_nets trunk, spine and tap nets."
-
-# The tree builder starts from clocks on the branch and on each row's channel
-# head. The real clocks are read again once the tree is built.
+# The tree builder starts from clocks on the branch and on each channel tap
+# that has loads. The real clocks are read again once the tree is built.
 create_clock -name clk -period 1000 [get_pins [driver_name $branch]/Y]
-dict for {row net} $channel_taps {
-  create_clock -name clk_chan_$row -period 1000 [get_pins [driver_name $net]/Y]
+dict for {row tap} $channel_taps {
+  if {[dict exists $channel_loads $row]} {
+    create_clock -name clk_chan_$row -period 1000 [get_pins [driver_name $tap]/Y]
+  }
 }
 create_clock -name pclk -period 10000 [get_ports pclk]
 repair_clock_inverters
@@ -362,10 +303,6 @@ foreach {index pin feeding_arrival net distance net_arrival} $sram_buffers {
   utl::info FLW 951 [format "%s from %s, %.1f um away (%.1f ps) through clock_sram_%d: clock at %.1f ps, its feeding registers at %.1f ps." \
     [get_full_name $pin] $net $distance $net_arrival $index [get_property $pin arrival_max_rise] $feeding_arrival]
 }
-
-# The dispatcher's leaf gates lead their registers by the gate's own delay
-# (flow/pda_top/queue_gates.tcl).
-queue_gates_lead [$root_net getName] {estimate_parasitics -placement}
 delete_clock -all
 detailed_placement
 
@@ -374,11 +311,7 @@ detailed_placement
 # plain clock serves here: derates and budgets come with the SDC below.
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [get_clocks clk]
-# The channel heads stop TOP_STAGE_LEAD ps short of their tiles' registers:
-# on global-route parasitics the channel registers came out 10 to 26 ps later
-# against their tiles than here (third 1.1 GHz build), and the balance ahead
-# of global route, which only adds delay, takes up the lead.
-balance_top {estimate_parasitics -placement} clock_delay 6 $::env(TOP_STAGE_LEAD)
+balance_groups [balance_top_groups] {estimate_parasitics -placement} clock_delay
 delete_clock -all
 detailed_placement
 

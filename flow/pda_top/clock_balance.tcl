@@ -2,9 +2,8 @@
 # parasitics) and again after global routing (routing parasitics).
 #
 # A group is the set of clock sinks below one head buffer of the hand-built
-# tree: each tile row's tap (its two tile clock pins), each row's channel
-# head on that tap, each margin head of the strip's registers beside the row
-# on that tap, and the strip's branch. A group's effective arrival is the mean late arrival
+# tree: each tile row's tap (its two tile clock pins), each channel row's tap
+# and the strip's branch. A group's effective arrival is the mean late arrival
 # at its sinks at the slow corner, plus, for tile pins, the tile's own
 # insertion delay from its slow view: the tile's registers see both. Delay
 # buffers go ahead of each early head until every group is within half a
@@ -66,8 +65,7 @@ proc balance_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# groups: dict name -> {head offset ?master?}, the master naming the only sinks
-# that count. Returns dict name -> effective arrival.
+# groups: dict name -> {head offset}. Returns dict name -> effective arrival.
 proc balance_measure {groups sinks} {
   set result [dict create]
   dict for {name group} $groups {
@@ -95,45 +93,25 @@ proc balance_delay {head_name prefix} {
 # group after each round delayed every group by 60 ps more than needed.
 # estimate is the command that refreshes parasitics. Returns the final
 # effective arrivals.
-proc balance_groups {groups estimate prefix {rounds 6} {targets ""}} {
+proc balance_groups {groups estimate prefix {rounds 6}} {
   global balance_delays
   set balance_delays($prefix) 0
   set sinks [dict create]
   dict for {name group} $groups {
-    set found [balance_sinks [lindex $group 0]]
-    # A tile row's group counts its tile pins only, not the channel registers
-    # that hang on the same tap below their own head.
-    if {[llength $group] > 2} {
-      set found [lmap pin $found {expr {[get_property [get_cells -of_objects $pin] ref_name] eq [lindex $group 2] ? $pin : [continue]}}]
-    }
-    dict set sinks $name $found
+    dict set sinks $name [balance_sinks [lindex $group 0]]
     if {![llength [dict get $sinks $name]]} {
       utl::error FLW 959 "Clock group $name has no sinks."
     }
   }
   eval $estimate
   set arrivals [balance_measure $groups $sinks]
-  # Each group's target: given (a dict by group), or else the latest group's
-  # arrival at the start, which stays put.
-  if {$targets eq ""} {
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    dict for {name value} $arrivals {
-      dict set targets $name $latest
-    }
-  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   # A BUFx2 in a chain adds about 23 ps at the slow corner. The first round
   # aims at 70% of each gap, since the step is not yet measured: aimed at the
-  # whole gap at 15 ps a buffer, it overshot by up to 130 ps. No group gets
-  # more buffers in all than its starting gap at 10 ps a buffer: on global-
-  # route parasitics the strip's arrival moved between rounds, and chasing it
-  # put nine buffers on a 24.6 ps gap (third 1.1 GHz build).
+  # whole gap at 15 ps a buffer, it overshot by up to 130 ps.
   set step [dict create]
-  set budget [dict create]
-  set used [dict create]
   dict for {name value} $arrivals {
     dict set step $name 20.0
-    dict set budget $name [expr {max(0, int(ceil(([dict get $targets $name] - $value) / 10.0)))}]
-    dict set used $name 0
   }
   balance_report $arrivals "before"
   for {set round 0} {$round < $rounds} {incr round} {
@@ -141,22 +119,13 @@ proc balance_groups {groups estimate prefix {rounds 6} {targets ""}} {
     set aim [expr {$round == 0 ? 0.7 : 1.0}]
     set rounding [expr {$round == 0 ? 0.0 : 0.5}]
     dict for {name value} $arrivals {
-      set gap [expr {[dict get $targets $name] - $value}]
+      set gap [expr {$target - $value}]
       set count [expr {int($aim * $gap / [dict get $step $name] + $rounding)}]
-      set count [expr {min($count, [dict get $budget $name] - [dict get $used $name])}]
       if {$count > 0} {
         dict set added $name $count
-        dict incr used $name $count
       }
     }
-    # The first round aims short, and may add nothing where every gap is under
-    # 1.4 buffers: the rounds after it round to the nearest buffer. Ending
-    # there left rows 6 and 7's channel registers 17.5 and 18.6 ps early on
-    # global-route parasitics (fourth 1.1 GHz build).
-    if {![dict size $added]} {
-      if {$round == 0} continue
-      break
-    }
+    if {![dict size $added]} break
     dict for {name count} $added {
       for {set i 0} {$i < $count} {incr i} {
         balance_delay [lindex [dict get $groups $name] 0] $prefix
@@ -164,21 +133,13 @@ proc balance_groups {groups estimate prefix {rounds 6} {targets ""}} {
     }
     eval $estimate
     set measured [balance_measure $groups $sinks]
-    # The first buffer ahead of a head gains less than those after it (it
-    # also sharpens the head's input slew): on global-route parasitics one
-    # buffer moved tile row 4 by 10.9 ps, and the four that the next round
-    # sized from that moved it by 77.7 ps, 33.6 ps past its target (sixth
-    # 1.1 GHz build). A step is taken as at least 15 ps.
     dict for {name count} $added {
       set gained [expr {([dict get $measured $name] - [dict get $arrivals $name]) / $count}]
-      dict set step $name [expr {max($gained, 15.0)}]
+      dict set step $name [expr {max($gained, 5.0)}]
     }
     set arrivals $measured
-    balance_report $arrivals [format "round %d, %d delay buffers so far," [expr {$round + 1}] $balance_delays($prefix)]
   }
-  set spread [lmap name [dict keys $arrivals] {expr {[dict get $arrivals $name] - [dict get $targets $name]}}]
-  balance_report $arrivals [format "after %d delay buffers (%.1f to %.1f ps from their targets)," $balance_delays($prefix) \
-    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+  balance_report $arrivals [format "after %d delay buffers (target %.1f ps)," $balance_delays($prefix) $target]
   return $arrivals
 }
 
@@ -198,16 +159,10 @@ proc balance_top_groups {} {
   lassign [balance_tile_latency $::env(TOP_TILE_SLOW_LIB)] tile_min tile_max tile_latency
   set groups [dict create]
   for {set row 0} {$row < $::top_rows} {incr row} {
-    dict set groups tiles_$row [list clock_tap_$row $tile_latency $::top_tile_master]
-    # A row with no channel registers has no channel head.
-    if {[$block findInst clock_stage_$row] ne "NULL"} {
-      dict set groups channels_$row [list clock_stage_$row 0.0]
-    }
-    # The strip's registers in the margins beside the row, if any
-    foreach side {west east} {
-      if {[$block findInst clock_margin_${side}_$row] ne "NULL"} {
-        dict set groups margin_${side}_$row [list clock_margin_${side}_$row 0.0]
-      }
+    dict set groups tiles_$row [list clock_tap_$row $tile_latency]
+    # A channel row with no registers has no tap.
+    if {[$block findInst clock_chan_tap_$row] ne "NULL"} {
+      dict set groups channels_$row [list clock_chan_tap_$row 0.0]
     }
   }
   # The strip hangs on the last buffer of the branch.
@@ -222,37 +177,4 @@ proc balance_top_groups {} {
   }
   dict set groups strip [list clock_branch_$last 0.0]
   return $groups
-}
-
-# The top's groups in two tiers: each row's channel head hangs below that
-# row's tap, so delay ahead of a tap delays the row's channel registers too.
-# Balanced in one pass, both got delay for the same gap, and the channel
-# groups came out 18 to 50 ps after the tiles' registers (second 1.1 GHz
-# build). The taps and the strip go first, to the latest of them; the channel
-# heads, and the heads of the strip's registers in the margins beside a row,
-# then go each to its own row's tile registers. Returns the arrivals of both
-# tiers.
-proc balance_top {estimate prefix {rounds 6} {stage_lead 0.0}} {
-  set first [dict create]
-  set second [dict create]
-  dict for {name group} [balance_top_groups] {
-    if {[string match channels_* $name] || [string match margin_* $name]} {
-      dict set second $name $group
-    } else {
-      dict set first $name $group
-    }
-  }
-  set arrivals [balance_groups $first $estimate $prefix $rounds]
-  # Each row's channel registers aim at that row's tile registers, less a
-  # lead that a later balance may take up: delay is only ever added.
-  set targets [dict create]
-  dict for {name group} $second {
-    regexp {_([0-9]+)$} $name -> row
-    dict set targets $name [expr {[dict get $arrivals tiles_$row] - $stage_lead}]
-  }
-  if {[dict size $second]} {
-    set arrivals [dict merge $arrivals [balance_groups $second $estimate ${prefix}_stage $rounds $targets]]
-  }
-  balance_report $arrivals "after both tiers,"
-  return $arrivals
 }

@@ -41,8 +41,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = pda_tile
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth.tcl
 export SYNTH_ARGS = -noabc
-# The flow closes the layout at the 1.1 GHz grade (constraints/pda_grades.tcl).
-export ABC_CLOCK_PERIOD_IN_PS = 909
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 
@@ -54,12 +53,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
-# Channel stage registers a row of the central channel holds (flow/pda_top/stages.tcl)
-export TOP_STAGE_SLOTS = 2
-# Rows left open in the west margin on either side of each channel mouth, in um
-# (flow/pda_top/margins.tcl)
-export TOP_MARGIN_WINDOW = 6
+export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
@@ -68,18 +62,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # placement
-# The strip's cells fill about 15% of its free area. At a density of 0.6,
-# without routability inflation, they packed tightly enough that the global
-# route sent strip nets up over tile row 0, and the repair's long-wire
-# buffers on them found no row (sixth 1.1 GHz build).
-export PLACE_DENSITY = 0.40
-# No routability inflation: with the margins closed (flow/pda_top/margins.tcl)
-# the placer, inflating cells by up to 126%, diverged at a density of 0.6
-# (GPL-0305); the strip's own cells fill 15% of its free area.
-export GPL_ROUTABILITY_DRIVEN = 0
-# The detailed placer's reach after global placement, in um: the timing-driven
-# repair inside the global placer puts buffers where its wires run
-export DETAIL_PLACEMENT_ARGS = -max_displacement {110 110}
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/connect.tcl
@@ -91,28 +74,10 @@ export TNS_END_PERCENT = 100
 # (flow/pda_top/clock_balance.tcl).
 export TOP_FLOW_DIR = $(TOP_FLOW)
 export TOP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# Delay buffers of the group balance: LVT, as the tile's own tree, so that a
-# channel stage's delay below its row tap tracks the tile's insertion from
-# corner to corner.
-export TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-# The dispatcher's queue clock gates, cloned into leaf gates of this cell, each
-# over at most this many registers (flow/pda_top/queue_gates.tcl). Over 16, a
-# leaf gate led its registers by about 110 ps at SS (third 1.1 GHz build),
-# where the plan allows about 60.
-export TOP_QUEUE_GATE_CELL = ICGx2_ASAP7_75t_R
-export TOP_QUEUE_GATE_FANOUT = 8
+export TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TOP_TILE_SLOW_LIB
 export CTS_BUF_DISTANCE = 60
-# Reach of the detailed placer from the tree on, in sites and rows, 108 um each
-# way (flow/pda_top/dpl.tcl)
-export TOP_DPL_MAX_DISPLACEMENT = 2000 400
-# Lead of each row's channel registers over its tiles' registers after the
-# tree's balance, in ps at the slow corner, for the balance ahead of global
-# route to take up (flow/pda_top/clock.tcl). With 20 ps, rows 0 and 2 came out
-# 21.7 and 21.1 ps late on global-route parasitics (fourth 1.1 GHz build),
-# where the balance can only add delay and the target is 15 ps.
-export TOP_STAGE_LEAD = 35
 # Slew margin of repair_design after the tree and at global route, in percent
 export TOP_SLEW_MARGIN = 20
 # Lead of each SRAM's clock over the registers that feed it, in ps at the slow

@@ -8,7 +8,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(LAYER_PARASITICS_FILE)
-source $::env(TOP_FLOW_DIR)/dpl.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set corner $::env(CORNERS)

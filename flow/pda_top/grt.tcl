@@ -4,6 +4,3 @@
 
 # Slews, as after the tree, with the same margin
 set ::env(SLEW_MARGIN) $::env(TOP_SLEW_MARGIN)
-
-# The detailed placer's reach for the flow's global route and its repairs
-source $::env(TOP_FLOW_DIR)/dpl.tcl

@@ -15,7 +15,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
-source $::env(TOP_FLOW_DIR)/dpl.tcl
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 } else {
@@ -34,7 +33,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
-balance_top grt_refresh clock_route_delay 8
+balance_groups [balance_top_groups] grt_refresh clock_route_delay 8
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

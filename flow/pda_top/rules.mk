@@ -11,8 +11,8 @@ TOP_SDC := $(ROOT)/constraints/pda_top.sdc
 TOP_SDC_DEPS := $(TOP_SDC) $(ROOT)/constraints/pda_grades.tcl
 TOP_MODES := func func_1g1 shift
 # With the tree built, timing is reported at the grade that the flow closes
-# (the 1.0 GHz grade has 91 ps more on every setup path and the same hold).
-TOP_REPORT_MODES := func_1g1 shift
+# (constraints/pda_grades.tcl); placement also reports the 1.1 GHz grade.
+TOP_REPORT_MODES := func shift
 TOP_MODE_SDC := $(foreach mode,$(TOP_MODES),$(ROOT)/constraints/pda_top.$(mode).sdc)
 TOP_LIB := $(wildcard $(ROOT)/flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl
 
@@ -60,7 +60,7 @@ $(TOP_BUILD)/synth/stage.done: $(TOP_BUILD)/synth/inputs.sha256
 # The floorplan is the first stage to read the tile's views, so a fresh clone builds them first.
 $(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/stage.done $(TOP_TILE_STAMP) FORCE
 	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC_DEPS) $(TOP_LIB) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/pins.tcl \
-	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/stages.tcl $(TOP_FLOW)/margins.tcl $(ROOT)/scripts/check_floorplan_top,\
+	  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl $(ROOT)/scripts/check_floorplan_top,\
 	  $(call config_section,$(TOP_CONFIG),floorplan))
 
 $(TOP_BUILD)/floorplan/stage.done: $(TOP_BUILD)/floorplan/inputs.sha256
@@ -114,7 +114,7 @@ define top_timing_reports
 endef
 
 $(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC_DEPS) $(TOP_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/queue_gates.tcl $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/dpl.tcl,\
+	$(call hash_inputs,$< $(TOP_TILE_VIEWS) $(TOP_SDC_DEPS) $(TOP_LIB) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/report_tree.tcl,\
 	  $(call config_section,$(TOP_CONFIG),clock tree))
 
 $(TOP_BUILD)/cts/stage.done: $(TOP_BUILD)/cts/inputs.sha256
@@ -134,7 +134,7 @@ TOP_ROUTE_SETUP_MARGIN := 30
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/stage.done FORCE
 	$(call hash_inputs,$< $(TOP_LIB) $(TOP_SDC_DEPS) $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_FLOW)/grt.tcl \
-	  $(TOP_FLOW)/route_prep.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/dpl.tcl,\
+	  $(TOP_FLOW)/route_prep.tcl $(TOP_FLOW)/clock_balance.tcl,\
 	  $(call config_section,$(TOP_CONFIG),routing) 'setup margin $(TOP_ROUTE_SETUP_MARGIN)')
 
 $(TOP_BUILD)/route/stage.done: $(TOP_BUILD)/route/inputs.sha256
@@ -155,7 +155,7 @@ TOP_ECO_HOLD_MARGIN := 10
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/stage.done FORCE
-	$(call hash_inputs,$< $(TOP_LIB) $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/dpl.tcl $(wildcard $(TOP_TILE_GDS)),\
+	$(call hash_inputs,$< $(TOP_LIB) $(TOP_FLOW)/report_tree.tcl $(TOP_FLOW)/eco.tcl $(wildcard $(TOP_TILE_GDS)),\
 	  $(call config_section,$(TOP_CONFIG),finishing) '$(TOP_ECO_MARGINS)')
 
 $(TOP_BUILD)/final/stage.done: $(TOP_BUILD)/final/inputs.sha256
