@@ -63,7 +63,7 @@ test or run that covers it. "Serious" findings break function or a target.
    * - R9
      - Traceback starts about 60 cycles into the next group, so dense pulses stall the dispatcher.
      - margin
-     - The output is specified up to an average of about one pulse per 3.5 frames of every well, with a segment queue after each engine. Beyond that back-pressure reaches ``s_axis_tready`` and no segment is lost.
+     - The output holds the 1280-cycle group period up to 34 pulses a well in a group on average (one pulse per 3.76 frames), with a segment queue after each engine. At one pulse per 3.5 frames the period grows by up to 3%. Beyond that back-pressure reaches ``s_axis_tready`` and no segment is lost.
      - top case ``top_dense`` and the workload run
    * - R10
      - At D = 16 the register file is about 42% of the tile, near the 45% cap.
@@ -131,6 +131,7 @@ test or run that covers it. "Serious" findings break function or a target.
      - Each row's channel registers hang on that row's tap under a head of their own, balanced to the tiles' registers; the tile port budgets are derived again with both leaves' variation counted (Tile port timing budgets, Clock offsets).
      - the clock report's stage-to-tile offsets, and hold at FF on the tile ports before the ECO (1.1 GHz top run record)
 
-The output rate limit in R9 changed from one pulse per 3 frames to about one
-per 3.5 frames, because S1 emits every decoded pulse, including those in the
-16 overlap frames that were filtered before.
+The output rate in R9 was first given as one pulse per 3 frames. S1 emits
+every decoded pulse, including those in the 16 overlap frames that were
+filtered before, so the rate is now given as the number of pulses a well can
+have in a group while the group period holds.

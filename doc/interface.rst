@@ -102,8 +102,8 @@ beat                                           outcome
 
 A group that ends in error adds one to ``FRAMING_ERRORS`` and gives no segment,
 only its end-of-group beat with the error bit. After an error, and after a
-core reset, the dispatcher drops beats (with ``s_axis_tready`` at 1) until the
-next start beat. A dropped beat is consumed, not held.
+core reset, the dispatcher drops beats until the next start beat. A dropped
+beat is consumed, not held.
 
 ``s_axis_tready`` is 0 during a core reset and while ``CTRL.enable`` is 0 and
 no group is in progress. Clearing ``enable`` inside a group takes effect at the
@@ -160,15 +160,17 @@ with ``acq_first`` and to frame 127 for a group with ``acq_last``. ``seam`` is
 frames lies in it. How the consumer joins groups with these flags is given
 in the specification (Traceback).
 
-The output holds its rate up to about one pulse per 3.5 frames of every well
-on average. With more pulses or with ``m_axis_tready`` low, back-pressure
-reaches ``s_axis_tready``, and no segment is lost.
+The output holds the 1280-cycle group period up to 34 pulses a well in a group
+on average (one pulse per 3.76 frames). At one pulse per 3.5 frames the period
+grows by up to 3%. With more pulses or with ``m_axis_tready`` low,
+back-pressure reaches ``s_axis_tready``, and no segment is lost.
 
 APB registers
 =============
 
-APB3 with ``apb_pready`` and ``apb_pslverr``. Every access takes at least four
-``pclk`` cycles because it crosses into the ``clk`` domain. ``apb_pslverr`` is
+APB3 with ``apb_pready`` and ``apb_pslverr``. An access that reaches the core
+takes at least four ``pclk`` cycles, counting the setup cycle, because it
+crosses into the ``clk`` domain. ``apb_pslverr`` is
 0 whenever ``apb_pready`` is 0. Byte addresses:
 
 =======  ================  ====  ==============================================
@@ -182,7 +184,7 @@ address  name              type  content
                                  bits 23:16 ``W``
 0x010    FRAMING_ERRORS    ro    groups ended in error
 0x014    GROUPS            ro    groups started
-0x018    SEGMENTS          ro    segment beats sent
+0x018    SEGMENTS          ro    segment beats transferred on ``m_axis_``
 0x01C    STALL_CYCLES      ro    cycles with ``s_axis_tvalid`` 1 and
                                  ``s_axis_tready`` 0 while ``enable`` is 1
 0x400+   tables            rw    see below, one 32-bit word per entry, the
@@ -193,6 +195,10 @@ Counters are 32 bits and stop at their largest value. ``idle`` is 1 when no
 group is in progress, no accepted beat waits in the dispatcher, and the
 end-of-group beat of every started group has been transferred on ``m_axis_``.
 PRDATA is 0 for a write and for any access that ends with PSLVERR.
+Bits not listed read 0 and are ignored on write. A table write keeps the low
+bits of the entry's width. A group counts when the dispatcher starts or ends
+it, which can be later than the transfer of its start beat while all four
+descriptor slots are busy.
 
 Tables, at ``0x400 + 4a`` for table address ``a``:
 
@@ -256,14 +262,17 @@ reset              minimum length                 what it does alone
 ``presetn``        4 ``pclk`` cycles, ``pclk``    clears the APB slave. ``apb_pready`` is 0 until
                    running                        the synchronizer releases. An access in flight
                                                   is abandoned; the core completes it if it had
-                                                  taken it. The core domain runs on.
+                                                  taken it. The core domain runs on. ``CTRL``,
+                                                  the counters and the tables keep their
+                                                  contents.
 =================  =============================  =============================================
 
 After ``rst_n`` rises, ``s_axis_tready`` rises within 8 ``clk`` cycles if
 ``enable`` is set; ``enable`` is 0 after reset, so in practice the first
-transfer follows the write of ``CTRL``. An APB access in the first
-``pclk`` cycles after ``rst_n`` rises may end with PSLVERR until the APB side
-sees the core out of reset (at most 3 ``pclk`` cycles). An access that starts
+transfer follows the write of ``CTRL``. The APB side sees ``rst_n`` fall and
+rise within 3 ``pclk`` cycles. An APB access in the first ``pclk`` cycles
+after ``rst_n`` rises may end with PSLVERR until the APB side sees the core
+out of reset. An access that starts
 in the first ``pclk`` cycle after ``presetn`` rises is held with ``apb_pready``
 at 0 and then completes normally.
 
@@ -318,4 +327,6 @@ in the same cycles. The sender keeps at most four frame pairs outstanding
 frame 0 of every group with ``smp_first`` and sends at most 128 frame pairs per
 group. A tile never
 stalls its ``rec_`` output; the top guarantees room by holding frames back at
-the dispatcher.
+the dispatcher. A frame gives well A's record, then well B's. ``cfg_`` writes
+are taken in every cycle, in reset too, and a write is in force for every
+group whose first frame pair is sent in a later cycle.

@@ -321,9 +321,10 @@ writes a frame when both tiles' well B records arrive.
 SRAM port use per 1280-cycle group is 128 writes and at most 512 traceback
 reads, and a write wins over a read in the same cycle. Traceback of a group
 starts after its last frame is written, about 60 cycles into the next group.
-The output link carries one segment a cycle, and a group may have as many
-segments as the link carries in 1280 cycles, so the rate holds up to about a
-pulse every 3.5 frames of a well. Beyond that, or with ``m_axis_tready`` low,
+The output link carries one segment a cycle. The output holds the 1280-cycle
+group period up to 34 pulses a well in a group on average (one pulse per 3.76
+frames). At one pulse per 3.5 frames the period grows by up to 3%. Beyond
+that, or with ``m_axis_tready`` low,
 the traceback stalls, then the dispatcher holds a row's first frame of the
 next group until the row's buffer is free, then ``s_axis_tready`` falls. No
 segment is lost.
