@@ -52,7 +52,7 @@
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=both_resets +seed=8",
-      "+test=reset_sweep +seed=9",
+      "+test=reset_sweep +seed=9 +then_test=table_reset",
       "+test=registers +seed=10",
       "+test=cut +seed=11",
       "+test=ties +then=top_ties_inv"

@@ -43,8 +43,8 @@ test or run that covers it. "Serious" findings break function or a target.
    * - R5
      - A table write in flight when ``rst_n`` falls may reach the table twice, or hang APB.
      - serious
-     - The APB side raises a request only while its view of the core reset is clear and errors if it sets. The core ignores a request after reset until it has seen it low. The specification states that such a write may have reached a table.
-     - top run ``reset_sweep``
+     - The APB side raises a request only while its view of the core reset is clear and errors if it sets. The core ignores a request after reset until it has seen it low, and a table write committed in a cycle with the core reset set takes no effect, so the read-back copy and every tile keep the same value. The specification states that such a write may have reached a table.
+     - top run ``reset_sweep`` and its table-write part ``table_reset``
    * - R6
      - The outline was sized from the synthesized area with DFFHQNx1. SDFHx1 adds about 300 um2 per tile, so the placed tile sits at 58 to 59%.
      - serious

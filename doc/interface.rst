@@ -234,7 +234,8 @@ write of ``CTRL.enable`` = 0 inside a group                the group completes, 
 access while the core is in reset, as seen by the          PSLVERR at once, no effect
 APB side
 core reset arrives while an access waits for the core      PSLVERR; a write may already have
-                                                           taken effect
+                                                           taken effect, in every tile and the
+                                                           read-back copy alike
 =========================================================  ==================================
 
 Table reads return the value last written, in the entry's width (12 bits for

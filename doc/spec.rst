@@ -455,7 +455,7 @@ single cycles.
        before the reset ends, and ``s_axis_tready`` stays 0 after the reset
        until the next ``CTRL`` write.
    * -
-     - ``test=reset_sweep,seed=9``
+     - ``test=reset_sweep,seed=9,then_test=table_reset``
      - An access that ends more than 5.5 ``pclk`` cycles after a core reset
        began must end with PSLVERR, since it waited for the core.
    * - Test each reset alone, in mid-traffic.
@@ -492,14 +492,14 @@ single cycles.
        ``rst_n`` rises, and all its records are checked.
    * - The specification gives each reset's minimum length. Test the resets
        at that length.
-     - ``test=core_reset,seed=6``, ``test=reset_sweep,seed=9``,
+     - ``test=core_reset,seed=6``, ``test=reset_sweep,seed=9,then_test=table_reset``,
        ``test=both_resets,seed=8``
      - ``rst_n`` low for exactly 64 ``clk`` cycles (6.4 ``pclk`` cycles) in
        the second reset of the first run and in every reset of the other two.
        The core resets of ``reset_sweep`` were 64 to 70 cycles long before
        this table and now take the minimum.
    * -
-     - ``test=apb_reset,seed=7``, ``test=reset_sweep,seed=9``,
+     - ``test=apb_reset,seed=7``, ``test=reset_sweep,seed=9,then_test=table_reset``,
        ``test=both_resets,seed=8``
      - ``presetn`` low for exactly 4 ``pclk`` cycles in every APB reset. The
        APB resets of ``apb_reset`` were 4 to 6 cycles long before this table
@@ -521,7 +521,7 @@ single cycles.
        entry is written and read back and two groups are checked in full. The
        two single resets were added to this run for this table.
    * - Test the resets in each cycle of a transfer between clocks.
-     - ``test=reset_sweep,seed=9``
+     - ``test=reset_sweep,seed=9,then_test=table_reset``
      - The APB access is the transfer between ``pclk`` and ``clk``. A core
        reset alone starts in each ``pclk`` cycle of a table write and of a
        ``STATUS`` read, from the first cycle to two past the last, once early
@@ -531,6 +531,18 @@ single cycles.
        and otherwise either took effect or not. ``STATUS`` reads 0x2 after
        each reset. The sweep with both resets was added to this run for this
        table.
+   * -
+     - ``test=reset_sweep,seed=9,then_test=table_reset``
+     - After the sweep, a table write meets a reset in its commit cycle, once
+       with the core reset alone and once with both resets. Each step writes
+       a changed value X to entry 0 (``m_00``), then the case's own value V
+       right after a ``STATUS`` read, with the reset requested half a ``clk``
+       period later than in the step before. After each reset the entry must
+       read back X or V without PSLVERR, and one group is decoded and
+       compared exactly with the expected output for the value read back
+       (case ``top_table_reset`` holds it for X). Each kind must show a step
+       that kept X followed by one that wrote V, which marks the step whose
+       reset met the commit cycle.
    * -
      - ``test=apb_reset,seed=7``
      - The APB reset alone in ``pclk`` cycles 0 to 9 of an access, as above.

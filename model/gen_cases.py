@@ -738,6 +738,30 @@ def top_empty():
     return case, files
 
 
+
+def top_table_reset():
+    """Group 0 of top_workload decoded with the gap's channel 0 mean moved from its derived value. A table
+    write of that entry cut by a core reset leaves either value, and the bench needs both outputs."""
+    rng = random.Random(0x7201)
+    tables = derived_tables(REALISTIC)
+    entries = list(tables.entries)
+    entries[0] = 150 & 0xFFF
+    case = TopCase("top_table_reset", model.Tables(entries))
+    chunks, _ = acquisition(rng, REALISTIC, 8)
+    case.add_group(chunks[0], 0x0100, acq_first=1)
+    files = case.build()
+
+    usual = TopCase("top_workload", tables)
+    usual.add_group(chunks[0], 0x0100, acq_first=1)
+    usual.build()
+    moved = set(word for word in case.out if not (word >> 47) & 1)
+    kept = set(word for word in usual.out if not (word >> 47) & 1)
+    assert case.out != usual.out and moved != kept
+    case.note = "entry 0 from %d to %d; segment beats %d, %d with the derived tables, %d in both" % (
+        model.signed(tables.entries[0], 12), model.signed(entries[0], 12), len(moved), len(kept),
+        len(moved & kept))
+    return case, files
+
 SPARSE = Profile(gap_mean=REALISTIC.gap_mean, base_means=REALISTIC.base_means, sigma=40,
                  base_sigmas=[50, 48, 52, 60], gap_pmf=geometric(24, 1, 100), width_pmf=REALISTIC.width_pmfs,
                  base_weights=(3, 2, 2, 3))
@@ -935,7 +959,8 @@ def top_ties_inv():
 
 
 BUILDERS = [tile_random, tile_exact_d, tile_empty, tile_saturate, tile_negative,
-            top_workload, top_seam, top_framing, top_dense, top_empty, top_cut, top_ties, top_ties_inv]
+            top_workload, top_seam, top_framing, top_dense, top_empty, top_table_reset, top_cut, top_ties,
+            top_ties_inv]
 
 
 # Write or check

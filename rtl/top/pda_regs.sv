@@ -183,9 +183,14 @@ module pda_regs
   logic write_ctrl;
   logic write_table;
 
+  // A table write committed in a cycle with the reset set takes no effect, so
+  // that the read-back copy and the broadcast to the tiles are written together
+  // or not at all. CTRL and the counters are inside the reset's branch below;
+  // the response registers may take a value then, but the acknowledge that
+  // qualifies them is held low and the next commit writes them again.
   assign refused = held_unmapped | (write & held_read_only) | (write & held_table & (enable | !idle));
   assign write_ctrl = commit_valid & write & held_ctrl;
-  assign write_table = commit_valid & write & held_table & !refused;
+  assign write_table = commit_valid & write & held_table & !refused & !rst;
 
   always_ff @(posedge clk) begin
     if (commit_valid) begin
