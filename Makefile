@@ -344,6 +344,9 @@ signoff-tile: $(addprefix signoff-config-,$(TILE_CONFIGS))
 signoff-top: $(addprefix signoff-config-,$(TOP_CONFIGS))
 $(addprefix signoff-config-,$(TILE_CONFIGS)): final-tile abstract-tile
 $(addprefix signoff-config-,$(TOP_CONFIGS)): final-top abstract-top
+# The tile's two runs one after the other, so that under make -j2 the top's
+# build takes the other job: side by side they held both jobs for 40 minutes.
+signoff-config-pda_tile_1g1: | signoff-config-pda_tile
 .PHONY: $(addprefix signoff-config-,$(TILE_CONFIGS) $(TOP_CONFIGS))
 $(addprefix signoff-config-,$(TILE_CONFIGS) $(TOP_CONFIGS)): signoff-config-%:
 	mkdir -p $(SIGNOFF_OUT)
