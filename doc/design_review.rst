@@ -113,23 +113,23 @@ test or run that covers it. "Serious" findings break function or a target.
    * - G2
      - Setup at SS in the dispatcher at 909 ps: its queue clock gates behind ``s_axis_tvalid`` missed their gating checks by 19.8 ps after release 1.0's first tree, and ``queue_read[1]`` to ``group_failed`` had +100.9 ps placed at 1000 ps.
      - serious
-     - The queue gates are cloned into leaf gates beside their registers in the strip's group, with their clock moved up the tree by their own delay (``flow/pda_top/queue_gates.tcl``). The strip's paths are judged at placement against the skew target plus variation plus 30 ps.
-     - placed and extracted setup of the strip's paths at 909 ps, gating checks included (1.1 GHz top run record)
+     - Open with the 1.1 GHz top. The 909 ps layout of commit 6fd5189 cloned the queue gates into leaf gates beside their registers, with their clock moved up the tree by their own delay, and judged the strip's paths at placement against the skew target plus variation plus 30 ps. The top is now laid out at 1.0 GHz with release 1.0's tree.
+     - placed setup of the strip's paths at 909 ps, +49.2 ps with ideal clocks in the seventh 909 ps build (1.1 GHz top run record); no routed result
    * - G3
      - Hold at FF from the top's ``scan_in`` ports into the tiles' chain inputs: -7.4 ps before release 1.0's ECO, 192 ECO cells. The tile's 20 ps minimum input delay was derived for a channel register.
      - serious
      - The tile's chain inputs have a minimum input delay of -40 ps, derived for a port-driven input (Tile port timing budgets, Chain inputs), so the tile carries the delay in both modes.
-     - hold at FF on the chain inputs before the top's ECO, and the ECO's cell count (1.1 GHz top run record)
+     - hold at FF on the chain inputs before the top's ECO, and the ECO's cell count (release 1.0.1 run record)
    * - G4
      - The 20 ps target at the tile clock pins: release 1.0's spine had equal wire to every tile pin, yet rows 4 to 7 came out about 45 ps ahead of rows 0 to 3 once routed.
      - serious
-     - Trunk, spine and taps on identical buffers and equal wire with a non-default rule of double width and spacing, the groups balanced again on global-route parasitics, arrivals measured on extracted parasitics.
-     - the clock report at SS, TT and FF (``make clock-report``) against the 20 ps and 60 ps targets
+     - Open with the 1.1 GHz top. The 909 ps layout of commit 6fd5189 put trunk, spine and taps on identical buffers and equal wire with a non-default rule of double width and spacing. The top is now laid out at 1.0 GHz with release 1.0's tree, whose groups are balanced on placement and global-route parasitics.
+     - the clock report at SS, TT and FF (``make clock-report``): the tile pins' spread and the register skew, against the 20 ps and 60 ps targets of the 909 ps layout
    * - G5
      - Hold at FF into each row's first record stage and into the tiles from the sample stages once the stages sit at the tile pins: the 30 ps skew allowance left out the variation on the two leaf trees below a row tap.
      - serious
-     - Each row's channel registers hang on that row's tap under a head of their own, balanced to the tiles' registers; the tile port budgets are derived again with both leaves' variation counted (Tile port timing budgets, Clock offsets).
-     - the clock report's stage-to-tile offsets, and hold at FF on the tile ports before the ECO (1.1 GHz top run record)
+     - The tile port budgets are derived again with both leaves' variation counted (Tile port timing budgets, Clock offsets), and the tile is built with them. Open with the 1.1 GHz top for the stages: the 909 ps layout of commit 6fd5189 hung each row's channel registers on that row's tap under a head of their own; the top at 1.0 GHz keeps release 1.0's second spine for them.
+     - hold at FF on the tile ports at the top's sign-off; the clock report's stage-to-tile offsets in the 909 ps builds (1.1 GHz top run record)
 
 The output rate in R9 was first given as one pulse per 3 frames. S1 emits
 every decoded pulse, including those in the 16 overlap frames that were

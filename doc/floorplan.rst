@@ -141,3 +141,15 @@ other SRAM. The SRAM needs 50 ps of hold on every input, so clocked level with
 its registers it took about five delay buffers an input. The write side gives
 the lead up from a path of one register and an inverter, and the read side
 gains it.
+
+Layout for 909 ps
+=================
+
+The top is laid out at the 1.0 GHz grade. A layout for the 1.1 GHz grade
+(909 ps) was tried with the channel's stages fixed at planned places,
+placement blockages over the margins beside the tiles, the channel registers
+on their rows' taps and leaf clock gates for the dispatcher's queue. Its
+scripts and derivations are at commit 6fd5189 (``flow/pda_top`` and this note
+there), and its seven builds are recorded in ``runs/pda_top_1g1.rst``. None
+reached detailed routing: the last stopped in the repair after global route,
+on long-wire buffers that found no row within the detailed placer's reach.

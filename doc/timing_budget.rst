@@ -27,9 +27,12 @@ channel wire at about 0.19 fF/um plus the D pin of the top's register.
 Clock offsets
 =============
 
-Each channel stage hangs on the row tap of the tiles it talks to, and the
-clock targets (pda_top floorplan, Clock tree) put it within 15 ps of the mean
-arrival of those tiles' registers at SS and at FF. Below the tap, the stage's
+The budgets below are derived for the top's layout at 909 ps, in which each
+channel stage hangs on the row tap of the tiles it talks to, and the clock
+targets put it within 15 ps of the mean arrival of those tiles' registers at
+SS and at FF. That layout is open (pda_top floorplan, Layout for 909 ps); the
+tile is built with these budgets, and the top at 1.0 GHz, whose stages hang
+on a second spine, is judged at its own sign-off. Below the tap, the stage's
 leaf and the tile's own tree are not common to both ends of a port path, so
 on-chip variation counts on both. The tile's leaf is in the tile's own
 analysis, whose budgets count from its mean arrival. The stage's leaf is as

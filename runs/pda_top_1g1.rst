@@ -571,3 +571,7 @@ has reached detailed routing. In order, the next steps:
   the RTL, re-verified by both grades' benches;
 - hold at FF on chain ports into late strip registers, and
   ``scan_out[33]``'s end buffer.
+
+Since commit 3186730 the top is laid out at 1.0 GHz with the scripts of
+release 1.0, for the register block's fix (``runs/release_1_0_1.rst``). The
+scripts of these builds are at commit 6fd5189.

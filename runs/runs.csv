@@ -84,3 +84,12 @@ pda_top_1g1_build_r6,2026-12-26,822cdb9,top,global route,-28.4,-52.1,-19.1,0,,,"
 pda_top_1g1_build_r7,2026-12-26,649682e,top,global route,-20.1,-98.9,-18.2,0,,,"make final-top NUM_CORES=8, density 0.40 without inflation, margins and the channels between tile rows closed: placed +27.5 ps ideal, strip's own paths +49.2 ps; tree: tiles and strip 668.2 to 671.6 ps, channel rows 26 to 43 ps ahead; -20.1 ps SS (west chain ports into column-0 tiles, one long-wire buffer each), hold -18.2 ps FF, scan_out[33] slew 534.3 ps; on global-route parasitics tile pins within 14.5 ps, channel rows -4.4 to +7.7 ps from their tiles; the flow global route (0 overflow, 436 s) stopped in repair_design (DPL-0036, 7 long-wire buffers)"
 pda_top_1g1_scratch_r9,2026-12-26,649682e,top,placement,,,,,,,"routability inflation capped at 1.5, density 0.6, margins closed (command-line settings, NUM_CORES=7): the global placer diverged again (penalty past 1e26 at iteration 5,250); stopped"
 ci_649682e,2026-12-26,649682e,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty environment, niced beside a top build on 8 threads: 15 passed, 0 failed, 1,596 s; longest chain the tile placement on four threads (1,351 s, its checks and reports one at a time) and the three steps that read it (245 s); top benches 1,022 and 1,029 s"
+ci_49133ec,2026-12-26,49133ec,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME, niced beside the tile's build: 15 passed, 0 failed, about 1,650 s; top benches with coverage and mutants 1,617 and 1,644 s"
+pda_tile_build_r11,2026-12-26,49133ec,tile,final,99.0,0,8.2,0,0,4557.9,"make abstract-tile NUM_CORES=8 into an empty build folder, the tile flow of 2f6694d; the same figures as r10"
+pda_tile_signoff_11,2026-12-26,49133ec,tile,sign-off,190.0,0,8.2,0,0,4557.9,"signoff run signoff/pda_tile.toml --record -j 8 on build r11: SIGNOFF PASS, 27 passed; power 12.74 mW, IR 0.367%, clock slew 26.0 ps TT"
+pda_tile_1g1_signoff_2,2026-12-26,49133ec,tile,sign-off,99.0,0,8.2,0,0,4557.9,"signoff run signoff/pda_tile_1g1.toml --record -j 8 on build r11: SIGNOFF PASS, 27 passed; power 14.01 mW, IR 0.403%"
+pda_top_build_r10,2026-12-26,49133ec,top,global route,,0,,0,0,,"make final-top abstract-top NUM_CORES=8, release 1.0's top scripts at 1.0 GHz on the tile built for 909 ps: placed +119.8 ps SS ideal (+28.8 ps at 909 ps); tree +1.9 ps SS, hold +5.7 ps FF after 68 delay and 1,306 hold buffers; balance ahead of global route 688.5 to 709.7 ps after 20 buffers; global route 0 overflow, 145 hold buffers; detailed route 0 violations in 21.5 min"
+pda_top_final_r10,2026-12-26,49133ec,top,final,7.8,0,8.6,0,0,,"before the ECO FF hold -15.6 ps, SS setup -70.2 ps (tile 14 rec_data to row 7's stage in the strip), 6 slews; ECO at FF 359 cells on 718 nets, at SS 47 cells on 79 nets (33 threshold swaps); after: setup +7.8 ps SS, hold +8.6 ps FF (flow reports)"
+pda_top_flat_r10,2026-12-26,49133ec,top,flat timing,14.7,0,0.5,,,,"make flat-timing: 1.0 GHz grade passes (func setup +14.7 ps SS, hold +0.5 ps FF on u_channel.tile_cfg_wdata into tile 8; shift +214.1 / +0.5 ps); 1.1 GHz grade fails (func_1g1 setup -76.3 ps SS, 82 endpoints, -3,025.5 ps); FLAT FAIL; estimates (SRAM typical view)"
+pda_top_signoff_9,2026-12-26,49133ec,top,sign-off,7.80,0,8.62,0,0,4280.4,"signoff run signoff/pda_top.toml --record -j 8 (second run; the first was killed when memory ran out): SIGNOFF PASS, 29 passed; setup +7.8 ps SS, hold +8.6 ps FF (estimates), worst slew 0.310 ns SS, clock slew 24.6 ps TT, port skew 27.2 ps SS, IR 0.88% at 286.0 mW"
+pda_top_1g1_signoff_1,2026-12-26,49133ec,top,sign-off,-83.2,,8.62,0,,4280.4,"signoff run signoff/pda_top_1g1.toml --record -j 4 (second run): slack OPEN on its listed setup miss (-83.2 ps SS on 5 endpoints, estimate), every other finished check passed; still in its DRC windows at landing, so no verdict"

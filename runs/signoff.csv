@@ -26,16 +26,16 @@ pda_tile_1g1,wire_length_um,142082
 pda_top,bench_new_well_frames_per_us,2800
 pda_top,bench_workload_from_ns,8567.5
 pda_top,bench_workload_to_ns,16247.5
-pda_top,cell_area_um2,4338.19
+pda_top,cell_area_um2,4280.4
 pda_top,core_area_um2,196460
 pda_top,die_area_um2,198850
 pda_top,excepted_endpoints,244
 pda_top,exceptions,8
-pda_top,hold_slack_ns,0.00977
+pda_top,hold_slack_ns,0.008616
 pda_top,max_delays_ns,1
 pda_top,period_ns,1
-pda_top,power_mw,266.507
-pda_top,setup_slack_ns,0.005141
-pda_top,synth_cells,19867
+pda_top,power_mw,286.045
+pda_top,setup_slack_ns,0.007801
+pda_top,synth_cells,20019
 pda_top,timed_endpoints,30546
-pda_top,wire_length_um,554956
+pda_top,wire_length_um,554985
