@@ -28,10 +28,13 @@ build input. The build is recorded in ``runs/release_1_0_1.rst``.
 What is signed off
 ------------------
 
-``signoff run --record`` gives ``SIGNOFF PASS`` on ``pda_tile`` (27 checks,
-run ``pda_tile_signoff_11``), ``pda_tile_1g1`` (27 checks, run
-``pda_tile_1g1_signoff_2``) and ``pda_top`` (29 checks, run
-``pda_top_signoff_9``). The tile repeats the figures of its build of commit
+One ``make -j2 signoff NUM_CORES=8`` on this build, on 2026-12-27, ran
+``signoff run --record`` on all four configurations: ``SIGNOFF PASS`` on
+``pda_tile`` (27 checks, run ``pda_tile_signoff_12``), ``pda_tile_1g1``
+(27 checks, run ``pda_tile_1g1_signoff_3``) and ``pda_top`` (29 checks, run
+``pda_top_signoff_10``), and ``SIGNOFF OPEN`` on ``pda_top_1g1`` (run
+``pda_top_1g1_signoff_2``: 28 checks pass, and ``slack`` is open on its
+listed setup miss at 909 ps). The tile repeats the figures of its build of commit
 2f6694d: +190.0 ps of setup at SS at 1000 ps, +99.0 ps at 909 ps, and +8.2 ps
 of hold at FF. The top meets 1.0 GHz with +7.8 ps of setup at SS (the record
 channel from tile 15 to row 7's stage in the strip) and +8.6 ps of hold at
@@ -46,8 +49,9 @@ proofs, the four-state simulations of both levels, the scan shift
 simulations (tile: 2 chains of 3,136; top: 35 chains, 106,718 scan
 flip-flops) with the tile's bad-input run, the clock report at SS, TT and
 FF, flat timing's 1.0 GHz grade (setup +14.7 ps at SS, hold +0.5 ps at FF,
-estimates), and the floorplan, utilization, SLVT and register-file scripts
-on the final layouts.
+estimates), the floorplan, utilization, SLVT and register-file scripts on
+the final layouts, and the hand-off check of both levels' views (20 items),
+all in the same ``make signoff`` run.
 
 What stays open
 ---------------
@@ -59,10 +63,7 @@ What stays open
 * The post-route ECO changed 359 cells for hold at FF and 47 for setup and
   slew at SS, well over the 50 of a final touch, and row 7's record stages
   stand in the strip, where the placer put them.
-* ``signoff run --release`` was not run on this build. The second sign-off
-  run of ``pda_top_1g1`` had not ended at the time of this record (the first
-  runs of both top configurations were killed when memory ran out), so the
-  hand-off check, which takes its report, was not run.
+* ``signoff run --release`` was not run on this build.
 
 Release 1.0
 ===========

@@ -35,28 +35,42 @@ started again at 23:02 with nothing else running, ``pda_top`` on 8 jobs and
 ``pda_top_1g1`` on 4. The Makefile now runs the tile's two sign-off runs one after
 the other, so that under ``-j2`` the top's build takes the other job. No
 stage ran twice: the restarted makes found every finished stage's inputs
-unchanged.
+unchanged. The second run of ``pda_top_1g1`` was still in its DRC windows
+when that session ended, which stopped it.
+
+On 2026-12-27 one ``make -j2 signoff NUM_CORES=8`` ran on the same build
+folder, from 00:33 to 02:29. Every stage found its inputs unchanged, so the
+run consisted of the four sign-off runs and the own checks. The ordering in
+the Makefile held: ``pda_tile`` and ``pda_top`` started side by side,
+``pda_top_1g1`` took the tile's job when ``pda_tile`` ended (20 minutes),
+and ``pda_tile_1g1`` followed ``pda_top`` (68 minutes). The own checks then
+ran one at a time, flat timing with nothing else running. The make ended
+with an error from flat timing's 1.1 GHz grade alone, as listed. The run
+names of this make are ``pda_tile_signoff_12``, ``pda_tile_1g1_signoff_3``,
+``pda_top_signoff_10`` and ``pda_top_1g1_signoff_2``; their figures equal
+those of the runs of 2026-12-26 on the same build.
 
 Verdicts
 ========
 
-Last lines of ``build/signoff/pda_tile.log``, ``pda_tile_1g1.log`` and
-``pda_top.log``::
+Last lines of ``build/signoff/*.log`` after the single ``make signoff`` run::
 
     SIGNOFF PASS pda_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pda_tile_1g1: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pda_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN pda_top_1g1 (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
-``pda_top_1g1``'s run had passed every check it had ended when this record
-was written, but for ``slack``, which is on the pending list::
+``pda_top_1g1``'s open item is on the pending list::
 
-    OPEN  slack        35 of 36 items passed, 388 s
+    fail setup/func/SS: -0.083199 ns (at least 0), u_tile_15/rec_data[14] to u_channel.gen_south[7].hop[235]$_DFF_P_/D; 86 of 15060 endpoints miss, by 3.472 ns in all
 
-Its setup at SS is -83.2 ps on 5 endpoints (its ``timing/func/SS/setup.rpt``),
-the same record-channel hops as at 1.0 GHz less 91 ps. Its DRC windows were
-still running at landing (186 of 401 done), so its last line is not
-recorded here. ``--record`` renewed the top's figures in ``runs/signoff.csv``
-(setup +7.8 ps, hold +8.6 ps, power 286.0 mW, 20,019 synthesized cells).
+the same record-channel hops as at 1.0 GHz less 91 ps. Its other figures:
+hold +8.6 ps at FF, port skew 27.2 ps at SS (limit 45.5), worst data slew
+0.310 ns, static drop 0.97% on VDD and 0.91% on VSS at 269.3 mW (TT, its
+bench's workload window), 401 DRC windows with no violation. ``--record``
+renewed the top's figures in ``runs/signoff.csv`` (setup +7.8 ps, hold
++8.6 ps, power 286.0 mW, 20,019 synthesized cells) and wrote those of
+``pda_top_1g1``.
 
 Tile
 ====
@@ -127,6 +141,10 @@ cells and wires; its cause was not looked into.
 Own checks
 ==========
 
+The results of the single ``make signoff`` run of 2026-12-27; the separate
+make targets of 2026-12-26 had given the same results, but for the scan
+shift simulation's first run, noted below.
+
 ========================  ==========================================================
 check                     result
 ========================  ==========================================================
@@ -150,8 +168,11 @@ check                     result
                           floorplan (strip 54.8% on the final layout), SLVT 16.8%
                           tile and 7.4% top, register file 27.4% synthesized and
                           27.0% on the final layout
-``make check-handoff``    not run: it copies both top configurations' sign-off
-                          reports, and ``pda_top_1g1``'s run had not ended
+``make check-handoff``    PASS, 20 ok, 0 FAIL: both levels' views with all four
+                          sign-off reports and verdicts; the top's 373 pins in
+                          LEF, pin file and the three Liberty views; the tile
+                          views in the hand-off identical to those the top was
+                          built on
 ========================  ==========================================================
 
 Clock report (``build/clocks``), mean insertion of ``clk`` and skew, ps:
@@ -181,3 +202,4 @@ CI
 beside the tile's build and sign-off runs: 15 passed, 0 failed, in about
 1,650 s. Its longest
 steps were the top benches with coverage and mutants (1,617 s and 1,644 s).
+The CI run for the landing of commit 348351e passed in 1,002 s.

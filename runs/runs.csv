@@ -92,4 +92,10 @@ pda_top_build_r10,2026-12-26,49133ec,top,global route,,0,,0,0,,"make final-top a
 pda_top_final_r10,2026-12-26,49133ec,top,final,7.8,0,8.6,0,0,,"before the ECO FF hold -15.6 ps, SS setup -70.2 ps (tile 14 rec_data to row 7's stage in the strip), 6 slews; ECO at FF 359 cells on 718 nets, at SS 47 cells on 79 nets (33 threshold swaps); after: setup +7.8 ps SS, hold +8.6 ps FF (flow reports)"
 pda_top_flat_r10,2026-12-26,49133ec,top,flat timing,14.7,0,0.5,,,,"make flat-timing: 1.0 GHz grade passes (func setup +14.7 ps SS, hold +0.5 ps FF on u_channel.tile_cfg_wdata into tile 8; shift +214.1 / +0.5 ps); 1.1 GHz grade fails (func_1g1 setup -76.3 ps SS, 82 endpoints, -3,025.5 ps); FLAT FAIL; estimates (SRAM typical view)"
 pda_top_signoff_9,2026-12-26,49133ec,top,sign-off,7.80,0,8.62,0,0,4280.4,"signoff run signoff/pda_top.toml --record -j 8 (second run; the first was killed when memory ran out): SIGNOFF PASS, 29 passed; setup +7.8 ps SS, hold +8.6 ps FF (estimates), worst slew 0.310 ns SS, clock slew 24.6 ps TT, port skew 27.2 ps SS, IR 0.88% at 286.0 mW"
-pda_top_1g1_signoff_1,2026-12-26,49133ec,top,sign-off,-83.2,,8.62,0,,4280.4,"signoff run signoff/pda_top_1g1.toml --record -j 4 (second run): slack OPEN on its listed setup miss (-83.2 ps SS on 5 endpoints, estimate), every other finished check passed; still in its DRC windows at landing, so no verdict"
+pda_top_1g1_signoff_1,2026-12-26,49133ec,top,sign-off,-83.2,,8.62,0,,4280.4,"signoff run signoff/pda_top_1g1.toml --record -j 4 (second run): slack OPEN on its listed setup miss (-83.2 ps SS on 86 endpoints, estimate), every other finished check passed; still in its DRC windows when the session ended, so no verdict"
+ci_348351e,2026-12-27,348351e,both,ci,,,,,,,"bash .ci/run as run for the landing of commit 348351e: passed in 1,002 s"
+pda_tile_signoff_12,2026-12-27,49133ec,tile,sign-off,190.0,0,8.2,0,0,4557.9,"signoff run signoff/pda_tile.toml --record -j 8 inside make -j2 signoff on build r11, beside pda_top_signoff_10: SIGNOFF PASS, 27 passed; the figures of pda_tile_signoff_11"
+pda_top_signoff_10,2026-12-27,49133ec,top,sign-off,7.80,0,8.62,0,0,4280.4,"signoff run signoff/pda_top.toml --record -j 8 inside make -j2 signoff on build r10 (68 min): SIGNOFF PASS, 29 passed; the figures of pda_top_signoff_9 (estimates)"
+pda_top_1g1_signoff_2,2026-12-27,49133ec,top,sign-off,-83.2,-3472,8.62,0,0,4280.4,"signoff run signoff/pda_top_1g1.toml --record -j 8 inside make -j2 signoff on build r10: SIGNOFF OPEN, 28 passed, slack open on its listed setup miss at 909 ps (-83.2 ps SS, 86 of 15,060 endpoints, estimate); port skew 27.2 ps SS, IR 0.97% at 269.3 mW, 401 DRC windows clean"
+pda_tile_1g1_signoff_3,2026-12-27,49133ec,tile,sign-off,99.0,0,8.2,0,0,4557.9,"signoff run signoff/pda_tile_1g1.toml --record -j 8 inside make -j2 signoff on build r11: SIGNOFF PASS, 27 passed; the figures of pda_tile_1g1_signoff_2"
+make_signoff_49133ec,2026-12-27,49133ec,both,sign-off,,,,,,,"make -j2 signoff NUM_CORES=8 on the build of 49133ec (every stage's inputs unchanged), 00:33 to 02:29: the four runs above, then make formal (3 proved), four-state (both PASS), sim-scan-tile (PASS; gap run fails as it should), sim-scan-top (PASS, 35 chains), clock-report, flat-timing (FLAT 1.0 GHz PASS +14.7/+0.5 ps, FLAT 1.1 GHz FAIL -76.3 ps SS on 82 endpoints, listed), final-checks (PASS), check-handoff (20 ok, 0 FAIL); make exits 2 on flat timing alone"

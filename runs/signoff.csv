@@ -39,3 +39,19 @@ pda_top,setup_slack_ns,0.007801
 pda_top,synth_cells,20019
 pda_top,timed_endpoints,30546
 pda_top,wire_length_um,554985
+pda_top_1g1,bench_new_well_frames_per_us,3080.3
+pda_top_1g1,bench_workload_from_ns,8453.2
+pda_top_1g1,bench_workload_to_ns,15434.4
+pda_top_1g1,cell_area_um2,4280.4
+pda_top_1g1,core_area_um2,196460
+pda_top_1g1,die_area_um2,198850
+pda_top_1g1,excepted_endpoints,244
+pda_top_1g1,exceptions,8
+pda_top_1g1,hold_slack_ns,0.008616
+pda_top_1g1,max_delays_ns,1.909
+pda_top_1g1,period_ns,0.909
+pda_top_1g1,power_mw,269.26
+pda_top_1g1,setup_slack_ns,-0.083199
+pda_top_1g1,synth_cells,20019
+pda_top_1g1,timed_endpoints,30546
+pda_top_1g1,wire_length_um,554985

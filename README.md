@@ -20,16 +20,17 @@ cycle now takes effect in every tile and in the read-back copy alike, or in
 none; before, the copy took the new value and the tiles kept the old one. The
 top bench's run `test=reset_sweep,seed=9,then_test=table_reset` fails without
 the fix and passes with it. Both levels were built again from synthesis into
-an empty `build/` and judged by `signoff run --record`: `SIGNOFF PASS` on
-`pda_tile` (27 checks), `pda_tile_1g1` (27 checks) and `pda_top`
-(29 checks). The run of `pda_top_1g1` had not ended at landing: every check
-it had finished passed but `slack`, which stands `OPEN` on its listed setup
-miss at 909 ps. The project's own proofs, simulations, clock report and
-final checks pass; the hand-off check, which takes both top configurations'
-reports, was not run. Flat timing passes the 1.0 GHz grade
-and fails the 1.1 GHz grade, which is listed, so `make signoff` ends with an
-error while the 1.1 GHz top is open. The top's setup and hold figures are
-estimates, because the SRAM has only a typical view (below). The release is
+an empty `build/`. One `make -j2 signoff NUM_CORES=8` on that build
+(2026-12-27; every stage found its inputs unchanged, so it ran the checks
+alone, in 1 h 56 min) judged all four configurations with `signoff run
+--record`: `SIGNOFF PASS` on `pda_tile` (27 checks), `pda_tile_1g1`
+(27 checks) and `pda_top` (29 checks), and `SIGNOFF OPEN` on `pda_top_1g1`,
+whose 28 other checks pass and whose `slack` stands open on its listed setup
+miss at 909 ps. The same run made the project's own proofs, simulations,
+clock report, final checks and hand-off check, which all pass, and flat
+timing, which passes the 1.0 GHz grade and fails the 1.1 GHz grade (listed);
+so `make signoff` ends with an error while the 1.1 GHz top is open. The
+top's setup and hold figures are estimates, because the SRAM has only a typical view (below). The release is
 described in doc/release.rst and recorded in `runs/release_1_0_1.rst`.
 Release 1.0 (commit d5277f5, `runs/release_1_0.rst`) carries the split
 write and is replaced by this release.
@@ -53,16 +54,16 @@ paths with them is open (Open items).
 ## Targets and results
 
 One column for each grade and level, all from the build of commit 49133ec
-(`runs/release_1_0_1.rst`): tile sign-off runs `pda_tile_signoff_11` and
-`pda_tile_1g1_signoff_2`, top sign-off runs `pda_top_signoff_9` and
-`pda_top_1g1_signoff_1` (not ended at landing), and the own checks of the
-same build. Figures of
+(`runs/release_1_0_1.rst`) and its single `make signoff` run: tile sign-off
+runs `pda_tile_signoff_12` and `pda_tile_1g1_signoff_3`, top sign-off runs
+`pda_top_signoff_10` and `pda_top_1g1_signoff_2`, and the own checks of the
+same run. Figures of
 the top marked (est.) rest on the typical-only SRAM view. Each run is in
 `runs/runs.csv`, and the recorded sign-off figures in `runs/signoff.csv`.
 
 | target | limit | tile 1.0 GHz | tile 1.1 GHz | top 1.0 GHz | top 1.1 GHz |
 |---|---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 at 1000 ps and at 909 ps | +190.0 ps | +99.0 ps | +7.8 ps (est.), record channel from tile 15's `rec_data` to row 7's stage in the strip | -83.2 ps (est.) on 5 endpoints, listed; the same paths |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 at 1000 ps and at 909 ps | +190.0 ps | +99.0 ps | +7.8 ps (est.), record channel from tile 15's `rec_data` to row 7's stage in the strip | -83.2 ps (est.) on 86 endpoints, listed; the same paths |
 | hold at FF, 8 ps uncertainty | hold slack >= 0 | +8.2 ps | +8.2 ps; chain inputs at a -40 ps minimum pass | +8.6 ps at FF, +25.2 ps at SS, +17.6 ps at TT (est.); flat timing +0.5 ps at FF (est.) | the same layout and hold |
 | flat timing across the hierarchy (own script) | setup and hold >= 0 | | | `FLAT 1.0 GHz: PASS`, setup +14.7 ps SS (est.) | `FLAT 1.1 GHz: FAIL`, setup -76.3 ps SS on 82 endpoints (est.), listed |
 | shift mode, 100 MHz, `scan_en` at 1 | setup and hold >= 0 | passes | passes | passes | passes |
@@ -73,13 +74,13 @@ the top marked (est.) rest on the typical-only SRAM view. Each run is in
 | routing layers | tile M1 to M6, top M1 to M7 | signals M2 to M5, M6 for supply straps and pins only | the same | M2 to M7, no overflow, 0 detailed-routing violations | the same layout |
 | data slew | 0.32 ns at SS | passes, worst 0.283 ns | the same | passes, worst 0.310 ns | the same layout |
 | SLVT share | <= 25% | 16.8% routed | the same | 7.4% routed | the same |
-| static IR drop | tile 0.8%, top 2.2% | 0.367% at 12.74 mW | 0.403% at 14.01 mW | 0.88% VDD, 0.83% VSS at 286.0 mW | passes |
+| static IR drop | tile 0.8%, top 2.2% | 0.367% at 12.74 mW | 0.403% at 14.01 mW | 0.88% VDD, 0.83% VSS at 286.0 mW | 0.97% VDD, 0.91% VSS at 269.3 mW (its bench's workload window) |
 | register file share of tile cell area | < 45% | 27.0% on the final layout, 27.4% synthesized | the same netlist | | |
 | cells | planned 26,000 tile, 15,000 top | 24,264 synthesized | 24,264 synthesized | 20,019 own cells synthesized (18,981 without buffers and ties), 26,868 finished | the same netlist |
 | throughput | >= 2,800 (1.0 GHz), >= 3,080 (1.1 GHz) new well-frames/us | | | 2800.0 (`FIGURE new_well_frames_per_us`) | 3080.3 (top bench under `pda_top_1g1`, 1ns/100fs) |
 | mutants | 85% of all, 70% of control | 29 of 30, 20 of 20; the survivor proved equivalent | the same | 29 of 30, 19 of 20; both survivors proved equivalent | the same RTL and bench |
 | coverage | 90% lines and branches | 99.0% / 95.9% | the same | 99.5% / 98.6% | the same |
-| DRC | no class beyond a stock block's | passes | passes | passes (401 of 2,001 windows, see below) | the same GDS; its run's DRC windows had not ended at landing |
+| DRC | no class beyond a stock block's | passes | passes | passes (401 of 2,001 windows, see below) | the same GDS; passes (401 windows) |
 | LVS | clean | pass (metal traced to pins) | pass | pass (metal traced to pins) | pass |
 
 Sign-off's drc check runs the kit's deck on 36 windows of 10 um or a fifth of
@@ -164,21 +165,9 @@ its figure: setup at 909 ps under sign-off (`pda_top_1g1:slack`) and the
   so the hops from tiles 14 and 15 drive about 650 um, and the ECO won back
   70.2 ps there. The top's clock groups spread 59.3 ps at the tile clock pins
   at SS, and the top's registers 72.8 ps (clock report).
-- **Bench time.** The top bench's twelve runs take 43 s in all, over the
-  40 s that sign-off's bench note asks for (the note is not a failure).
-- **`make signoff` in one run.** This build ran its targets as three makes
-  (`runs/release_1_0_1.rst`), after `-j2` had given both jobs to the tile's
-  two sign-off runs. The Makefile now orders them, and a single run has not
-  been made since. `make signoff` ends with an error while flat timing's
-  1.1 GHz grade fails.
-- **Sign-off of `pda_top_1g1` and the hand-off check** on this build: the
-  first top sign-off runs were killed by the kernel when memory ran out
-  (flat timing ran beside them), and the second run of `pda_top_1g1` was
-  still in its DRC windows at landing. `make check-handoff` needs its
-  report.
-- **CI time.** CI passed on commit 49133ec (15 passed) in about 1,650 s,
-  niced beside the tile's build and sign-off runs. Its time on an idle
-  machine, against the 20 minutes it aims at, is not measured.
+- **Bench time.** The top bench's twelve runs took 48 s in all under
+  `pda_top` and 45 s under `pda_top_1g1` in the runs above, over the 40 s
+  that sign-off's bench note asks for (the note is not a failure).
 - **RTL freeze** is declared (specification, RTL freeze): tile die
   99.468 x 83.160 um (8,271.8 um2), top die 228.906 x 868.696 um
   (198,849.7 um2). Both flows take these as fixed numbers.
