@@ -53,6 +53,13 @@ estimates), the floorplan, utilization, SLVT and register-file scripts on
 the final layouts, and the hand-off check of both levels' views (20 items),
 all in the same ``make signoff`` run.
 
+The release bars, ``signoff run --release`` on the same build (``make
+release-config-pda_top release-config-pda_tile release-config-pda_tile_1g1
+NUM_CORES=7``), give ``SIGNOFF PASS`` on ``pda_tile`` (28 checks, run
+``pda_tile_release_2``), ``pda_tile_1g1`` (28 checks, run
+``pda_tile_1g1_release_1``) and ``pda_top`` (30 checks, run
+``pda_top_release_2``).
+
 What stays open
 ---------------
 
@@ -63,7 +70,8 @@ What stays open
 * The post-route ECO changed 359 cells for hold at FF and 47 for setup and
   slew at SS, well over the 50 of a final touch, and row 7's record stages
   stand in the strip, where the placer put them.
-* ``signoff run --release`` was not run on this build.
+* ``signoff run --release`` was not run on ``pda_top_1g1``, whose setup
+  item is open.
 
 Release 1.0
 ===========

@@ -72,6 +72,22 @@ renewed the top's figures in ``runs/signoff.csv`` (setup +7.8 ps, hold
 +8.6 ps, power 286.0 mW, 20,019 synthesized cells) and wrote those of
 ``pda_top_1g1``.
 
+Release bars
+============
+
+``make -j2 release-config-pda_top release-config-pda_tile
+release-config-pda_tile_1g1 NUM_CORES=7`` ran ``signoff run --release`` on
+the same build from 02:35 to 03:58 on 2026-12-27 (an earlier start of the top's
+run, beside the sign-off make, was stopped when flat timing began, to keep
+memory for it)::
+
+    SIGNOFF PASS pda_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pda_tile_1g1: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pda_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The extra check of each is ``record``, which compares the figures with
+``runs/signoff.csv``.
+
 Tile
 ====
 
@@ -191,8 +207,8 @@ top ``pclk`` registers    71.1 / 0.9      52.1 / 0.9      41.5 / 1.0
 Not run
 =======
 
-``signoff run --release`` was not run on this build. The top's setup and hold
-figures are estimates, because ``fakeram_256x128`` has only a typical view,
+``signoff run --release`` was not run on ``pda_top_1g1``, whose setup item is
+open. The top's setup and hold figures are estimates, because ``fakeram_256x128`` has only a typical view,
 derated by 10%.
 
 CI

@@ -99,3 +99,6 @@ pda_top_signoff_10,2026-12-27,49133ec,top,sign-off,7.80,0,8.62,0,0,4280.4,"signo
 pda_top_1g1_signoff_2,2026-12-27,49133ec,top,sign-off,-83.2,-3472,8.62,0,0,4280.4,"signoff run signoff/pda_top_1g1.toml --record -j 8 inside make -j2 signoff on build r10: SIGNOFF OPEN, 28 passed, slack open on its listed setup miss at 909 ps (-83.2 ps SS, 86 of 15,060 endpoints, estimate); port skew 27.2 ps SS, IR 0.97% at 269.3 mW, 401 DRC windows clean"
 pda_tile_1g1_signoff_3,2026-12-27,49133ec,tile,sign-off,99.0,0,8.2,0,0,4557.9,"signoff run signoff/pda_tile_1g1.toml --record -j 8 inside make -j2 signoff on build r11: SIGNOFF PASS, 27 passed; the figures of pda_tile_1g1_signoff_2"
 make_signoff_49133ec,2026-12-27,49133ec,both,sign-off,,,,,,,"make -j2 signoff NUM_CORES=8 on the build of 49133ec (every stage's inputs unchanged), 00:33 to 02:29: the four runs above, then make formal (3 proved), four-state (both PASS), sim-scan-tile (PASS; gap run fails as it should), sim-scan-top (PASS, 35 chains), clock-report, flat-timing (FLAT 1.0 GHz PASS +14.7/+0.5 ps, FLAT 1.1 GHz FAIL -76.3 ps SS on 82 endpoints, listed), final-checks (PASS), check-handoff (20 ok, 0 FAIL); make exits 2 on flat timing alone"
+pda_tile_release_2,2026-12-27,49133ec,tile,sign-off,190.0,0,8.2,0,0,4557.9,"make release-config-pda_tile (signoff run --release -j 7) on build r11: SIGNOFF PASS, 28 passed"
+pda_tile_1g1_release_1,2026-12-27,49133ec,tile,sign-off,99.0,0,8.2,0,0,4557.9,"make release-config-pda_tile_1g1 (signoff run --release -j 7) on build r11: SIGNOFF PASS, 28 passed"
+pda_top_release_2,2026-12-27,49133ec,top,sign-off,7.80,0,8.62,0,0,4280.4,"make release-config-pda_top (signoff run --release -j 7) on build r10, 02:35 to 03:58 beside the tile's two: SIGNOFF PASS, 30 passed (estimates); not run on pda_top_1g1, whose setup item is open"

@@ -30,6 +30,9 @@ miss at 909 ps. The same run made the project's own proofs, simulations,
 clock report, final checks and hand-off check, which all pass, and flat
 timing, which passes the 1.0 GHz grade and fails the 1.1 GHz grade (listed);
 so `make signoff` ends with an error while the 1.1 GHz top is open. The
+release bars (`signoff run --release`, on the same build) give `SIGNOFF PASS`
+on `pda_tile` (28 checks), `pda_tile_1g1` (28) and `pda_top` (30); they were
+not run on `pda_top_1g1`, whose item is open. The
 top's setup and hold figures are estimates, because the SRAM has only a typical view (below). The release is
 described in doc/release.rst and recorded in `runs/release_1_0_1.rst`.
 Release 1.0 (commit d5277f5, `runs/release_1_0.rst`) carries the split
