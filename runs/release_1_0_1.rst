@@ -218,4 +218,6 @@ CI
 beside the tile's build and sign-off runs: 15 passed, 0 failed, in about
 1,650 s. Its longest
 steps were the top benches with coverage and mutants (1,617 s and 1,644 s).
-The CI run for the landing of commit 348351e passed in 1,002 s.
+The CI run for the landing of commit 348351e passed in 1,002 s. On commit
+da85b0c, in a fresh clone with an empty HOME on an otherwise idle machine,
+``bash .ci/run`` gave 15 passed, 0 failed, in 1,123 s.

@@ -102,3 +102,4 @@ make_signoff_49133ec,2026-12-27,49133ec,both,sign-off,,,,,,,"make -j2 signoff NU
 pda_tile_release_2,2026-12-27,49133ec,tile,sign-off,190.0,0,8.2,0,0,4557.9,"make release-config-pda_tile (signoff run --release -j 7) on build r11: SIGNOFF PASS, 28 passed"
 pda_tile_1g1_release_1,2026-12-27,49133ec,tile,sign-off,99.0,0,8.2,0,0,4557.9,"make release-config-pda_tile_1g1 (signoff run --release -j 7) on build r11: SIGNOFF PASS, 28 passed"
 pda_top_release_2,2026-12-27,49133ec,top,sign-off,7.80,0,8.62,0,0,4280.4,"make release-config-pda_top (signoff run --release -j 7) on build r10, 02:35 to 03:58 beside the tile's two: SIGNOFF PASS, 30 passed (estimates); not run on pda_top_1g1, whose setup item is open"
+ci_da85b0c,2026-12-27,da85b0c,both,ci,,,,,,,"bash .ci/run in a fresh clone with an empty HOME on an otherwise idle machine: 15 passed, 0 failed, 1,123 s (18 min 43 s); longest steps the top benches with coverage and mutants (1,037 and 1,042 s)"
